@@ -1,0 +1,290 @@
+Achernar-SWF interface
+======================
+
+This note gives everything that can be seen at the ports and registers of
+``swf_top``. The arithmetic behind the window position and the cache protocol
+are in the specification (Achernar-SWF specification).
+
+Ports
+-----
+
+Every port is registered at the block edge. The ready inputs (``win_ready``,
+``m_axi_arready``, ``s_axil_bready``, ``s_axil_rready``) are the exception:
+each drives the load enable of its interface's output register directly, so
+that a beat is never lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 909 ps
+   * - ``lite_clk``
+     - in
+     - 1
+     -
+     - south
+     - register clock, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register reset, active low
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - in, out, in
+     - 1, 1, 48
+     - ``clk``
+     - west
+     - block requests
+   * - ``s_axil_*``
+     - 
+     - 12-bit address, 32-bit data
+     - ``lite_clk``
+     - west
+     - AXI4-Lite slave (AW, W, B, AR, R channels, no PROT)
+   * - ``m_axi_*``
+     - 
+     - 40-bit address, 128-bit data, 4-bit ID
+     - ``clk``
+     - north
+     - AXI4 read master (AR and R channels)
+   * - ``win_valid``, ``win_ready``, ``win_data``, ``win_last``
+     - out, in, out, out
+     - 1, 1, 256, 1
+     - ``clk``
+     - east
+     - search windows
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - 
+     - south
+     - held at 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - 
+     - south
+     - scan chains (``scan_out`` is 0 in functional mode until scan is stitched)
+
+Block requests
+--------------
+
+A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are
+both high. ``req_ready`` is low in reset and for the 64 cycles after
+``rst_n`` is released, while the tag sets are cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``block_x``
+     - block column, 32-pixel units
+   * - ``[15:8]``
+     - ``block_y``
+     - block row, 32-pixel units
+   * - ``[18:16]``
+     - ``ref_index``
+     - camera x 2 + reference (0 or 1)
+   * - ``[19]``
+     - ``frame_start``
+     - swap the camera's committed slots before this request
+   * - ``[47:20]``
+     - reserved
+     - not read
+
+Every request produces exactly one window, in request order. The CTU scheduler
+must send each camera's blocks in runs of at least 8 consecutive blocks of one
+block row, with each block's two references back to back (reference 0, then
+reference 1). The first block of a run brings up to 374 new tiles and each
+further block about 88, and the refill engine fetches about 63 tiles in 561
+cycles at the 250 ns round trip, so a run of 8 blocks (16 windows, 1,030 tiles
+against 1,008) is the shortest that holds the four-camera rate on average. A
+scheduler that rotates cameras block by block leaves nothing in the cache to
+reuse and misses the rate.
+
+Search windows
+--------------
+
+A window is 320 beats, row by row from the top, four beats a row from the
+left. ``win_last`` is high on beat 319 only. Beat ``k`` of row ``y`` holds the
+32 pixels of padded reference row ``py + y`` from padded column
+``px + 32k``, pixel ``i`` of the beat in ``win_data[8i+7:8i]``. ``px`` and
+``py`` are defined in the specification (Window placement). A beat is
+transferred in a cycle in which ``win_valid`` and ``win_ready`` are both high.
+``win_valid`` is low in reset and in the first cycle after it. A window on a
+hit stream follows the previous one with no idle cycle.
+
+Tile reads
+----------
+
+The master issues only INCR reads of 16-byte beats (``arsize`` 4,
+``arburst`` 1) of 4 or 8 beats (``arlen`` 3 or 7), 64-byte aligned, never
+across a 4 KB boundary. At most 16 reads are outstanding, one per ID. Read
+data of different IDs may return in any order and may interleave.
+``m_axi_rready`` is high whenever the core is out of reset.
+
+- A beat whose ``rresp`` is not OKAY is written into the tile as received; it
+  sets ``STATUS.read_error`` and counts in ``ERROR_COUNT``.
+- ``rlast`` must be set on the last beat of each read. A beat on which it is
+  wrong is counted as an error beat in the same way. The read ends after its
+  own number of beats.
+- A beat whose ID has no read outstanding is dropped, sets
+  ``STATUS.stray_beat`` and counts in ``STRAY_COUNT``. This covers responses
+  to reads issued before a core reset.
+
+Registers
+---------
+
+The slave accepts one write and one read at a time. AW and W may arrive in
+either order or together, and B follows once both are taken. Byte strobes
+apply to every writable register. An address that is not listed reads 0 and
+returns SLVERR, and a write to it is ignored with SLVERR. A write to a
+read-only register is ignored and returns OKAY. A read and a write of one
+register that complete in the same cycle return the value before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x53570100``
+     - block identifier and version
+   * - ``0x004``
+     - ``COMMIT``
+     - RW
+     - 0
+     - ``[7:0]`` committed flag of each slot. Writing 1 to a bit commits that
+       slot; writing 0 has no effect
+   * - ``0x008``
+     - ``STATUS``
+     - RW1C
+     - 0
+     - ``[7:0]`` missed swap of each slot, ``[15:8]`` degenerate
+       denominator of each slot, ``[16]`` read error, ``[17]`` stray beat
+   * - ``0x00C``
+     - ``STRAY_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` dropped R beats, saturating
+   * - ``0x010``
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` R beats with an error, saturating
+   * - ``0x014``
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - ``[31:0]`` windows whose last beat was transferred, wrapping
+   * - ``0x018``
+     - ``LOOK_PEAK``
+     - RO
+     - 0
+     - ``[4:0]`` highest number of lookahead records in use at once since
+       the core reset
+   * - ``0x100 + 0x40 n + 4 i``
+     - ``H<i>`` of slot ``n``
+     - RW
+     - 0
+     - parameter ``h<i>`` (i = 0 to 7)
+   * - ``0x120 + 0x40 n``
+     - ``BASE_LO`` of slot ``n``
+     - RW
+     - 0
+     - ``[31:6]`` reference base address bits 31 to 6; ``[5:0]`` read 0
+   * - ``0x124 + 0x40 n``
+     - ``BASE_HI`` of slot ``n``
+     - RW
+     - 0
+     - ``[7:0]`` base address bits 39 to 32
+   * - ``0x128 + 0x40 n``
+     - ``WIDTH`` of slot ``n``
+     - RW
+     - 0
+     - ``[11:3]`` picture width in pixels; ``[2:0]`` read 0
+   * - ``0x12C + 0x40 n``
+     - ``HEIGHT`` of slot ``n``
+     - RW
+     - 0
+     - ``[11:3]`` picture height in pixels; ``[2:0]`` read 0
+   * - ``0x130 + 0x40 n``
+     - ``PITCH`` of slot ``n``
+     - RW
+     - 0
+     - ``[19:6]`` bytes of one padded tile row; other bits read 0
+
+Slot ``n`` (0 to 7) is the reference index: camera ``n >> 1``, reference
+``n[0]``. Registers 0x100 to 0x133 plus 0x40 n are the shadow copy. The core
+uses only the active copy, which a frame-start request loads from the shadow
+(see below). The STATUS bits of the core domain keep counting while
+``lite_rst_n`` is low.
+
+Slots, commit and swap
+----------------------
+
+Firmware writes a slot's shadow registers, then writes its bit to ``COMMIT``.
+A request with ``frame_start`` set copies each committed slot of its camera
+from the shadow into the active copy and clears that slot's committed flag. A
+slot of that camera that is not committed keeps its active copy and sets its
+``STATUS`` missed-swap bit. The active copy applies from the frame-start
+request on, and earlier requests keep the copy that was active when they were
+accepted.
+
+Where requests meet on one resource:
+
+- A commit takes effect in the core one or two ``clk`` cycles after its B
+  response. A frame-start request evaluated within two cycles of that may or
+  may not see it: the order is free, and the slot is then either copied or
+  reported as a missed swap.
+- A shadow write that completes in the cycle of a swap of its slot is not
+  copied; the swap takes the value before the write. Firmware must write a
+  slot only while its committed flag is clear.
+- A ``STATUS`` clear and a new event on the same bit in one cycle leave the
+  bit set.
+- A lookup of a tile whose fill is still in flight is a hit. The window waits
+  for that fill, so it never streams stale data.
+- Windows of one camera in flight at a frame start finish with the slot that
+  was active when they were accepted.
+
+Resets
+------
+
+- ``rst_n`` alone ends every window and read in flight and clears the cache,
+  the active copies, the committed flags, ``STATUS`` and the counters of the
+  core domain. The shadow registers keep their values. No port of the core
+  domain takes a transfer in reset (``req_ready``, ``win_valid``,
+  ``m_axi_arvalid`` and ``m_axi_rready`` are low). The memory system must drop
+  reads that were outstanding, and any beat that still arrives is dropped as a
+  stray beat.
+- ``lite_rst_n`` alone resets the AXI4-Lite slave (all its ready and valid
+  outputs low in reset) and the shadow registers, and clears the committed
+  flags. The core keeps running with its active copies. ``STATUS`` and the
+  counters are not cleared.
+- Each reset takes effect two cycles of its own clock after the port falls and
+  ends two cycles after it rises. Both clocks must run during a reset.

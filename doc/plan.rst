@@ -1,0 +1,426 @@
+Achernar-SWF specification
+==========================
+
+Achernar-SWF fetches global-motion-compensated search windows for the motion
+search engine of the encoder. For each 32 x 32 block request it warps the block
+centre through the frame's homography, places a 128 x 80 luma window around
+the warped point, makes the 8 x 8 tiles that the window covers resident in a
+32 KiB tile cache, and streams the window as 320 beats of 256 bits. One
+instance serves four 4K30 cameras with two reference pictures each.
+
+The block is flat, on ASAP7, with a core clock of 1.1 GHz (909 ps). What is
+seen at the ports and registers is given in the interface description
+(Achernar-SWF interface). This document fixes the arithmetic, the cache
+protocol, the pipelines, the reset behaviour and the physical plan. The
+reference model in ``tb/swf_ref_model.sv`` follows this document bit for bit.
+
+Data flow
+---------
+
+Requests enter on the west edge, tile reads leave and return on the north
+edge, and windows leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Register file
+     - ``swf_regs``
+     - AXI4-Lite slave on ``lite_clk``, shadow slots, commit and status
+   * - Active set
+     - ``swf_hset``
+     - active slots on ``clk``, committed flags, swap at frame start
+   * - Transform evaluator
+     - ``swf_xform``
+     - request port, warp of the block centre, window origin and clamp
+   * - Origin predictor
+     - ``swf_pred``
+     - tile walk, tag pipeline, pins and scrubber, refill requests, sweep
+   * - Lookahead queue
+     - ``swf_look``
+     - ``LOOKAHEAD`` window records with their way maps
+   * - Refill engine
+     - ``swf_refill``
+     - AXI4 read master, refill buffers, drain into the banks, done count
+   * - Sequencer
+     - ``swf_seq``
+     - window start, five bank reads a beat, retire
+   * - Bank array
+     - ``swf_banks``
+     - 16 data banks, their address registers and column capture
+   * - Aligner
+     - ``swf_align``
+     - lane rotate, byte shift, skid buffer and ``win_`` port
+
+Every macro, clock gate and synchronizer sits behind a wrapper
+(``swf_sram_256x64``, ``swf_rf_64x64``, ``swf_rf_128x64``,
+``swf_clock_gate``, ``swf_sync``, ``swf_reset_sync``).
+
+Homography arithmetic
+---------------------
+
+Each reference slot holds eight parameters ``h0`` to ``h7``, each a 32-bit
+two's-complement word with its own scale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameters
+     - Meaning
+     - Value of one LSB
+   * - ``h0``, ``h1``, ``h3``, ``h4``
+     - linear part
+     - 2^-16
+   * - ``h2``, ``h5``
+     - translation, pixels
+     - 2^-16
+   * - ``h6``, ``h7``
+     - projective part, per pixel
+     - 2^-32
+
+The block centre is ``xc = 32 bx + 16`` and ``yc = 32 by + 16`` (unsigned,
+12 bits). The evaluator forms, exactly and with no rounding:
+
+- ``nx = h0 xc + h1 yc + h2`` and ``ny = h3 xc + h4 yc + h5`` (scale 2^-16,
+  signed 46 bits),
+- ``d = h6 xc + h7 yc + 2^32`` (scale 2^-32, signed 46 bits).
+
+The warped centre is ``nx 2^16 / d`` pixels. A denominator below 2^28
+(1/16) is degenerate: ``d`` is then replaced by 2^28 and the slot's
+degenerate flag in ``STATUS`` is set. The result is rounded half away from
+zero and saturated:
+
+- ``q = floor((|nx| 2^17 + d) / (2 d))``, computed on magnitudes,
+- ``xw = sign(nx) min(q, 32767)``, a signed 16-bit pixel position,
+
+and ``yw`` likewise from ``ny``. When ``h6 = h7 = 0`` the division reduces to
+``xw = sign(nx) floor((|nx| + 2^15) / 2^16)``, and the evaluator takes that
+path without dividing. Both paths give the same value.
+
+Window placement
+----------------
+
+Reference pictures are stored with 64 pixels of padding on each side, so a
+picture of ``W x H`` pixels spans ``-64`` to ``W + 63`` in x. Window
+positions are given in padded coordinates ``p = picture coordinate + 64``.
+``W`` and ``H`` are multiples of 8, from 128 x 80 to 3840 x 2160.
+
+- ``px = clamp(xw, 0, W)`` (the window's left column, padded; the origin
+  ``xw - 64`` in picture coordinates is ``xw`` in padded ones),
+- ``py = clamp(yw + 24, 0, H + 48)`` (its top row, padded, from ``yw - 40``).
+
+The clamp keeps the window inside the padded picture in the base design. The
+window covers padded columns ``px`` to ``px + 127`` and rows ``py`` to
+``py + 79``.
+
+Tiles, sets and banks
+---------------------
+
+A tile is 8 x 8 pixels of one reference. Its coordinates are
+``tx = px >> 3`` and ``ty = py >> 3`` in the padded picture (9 bits each). A
+window covers tile columns ``tx0 = px >> 3`` to ``tx1 = (px + 127) >> 3``
+(16 or 17) and tile rows ``ty0 = py >> 3`` to ``ty1 = (py + 79) >> 3``
+(10 or 11), at most 187 tiles.
+
+A tile of reference ``ref`` (3 bits, camera x 2 + reference) maps as follows:
+
+- bank column ``c = (tx[2:0] + 2 ref[0]) mod 8``,
+- set row ``s = (ty[2:0] + 3 tx[5:3]) mod 8``,
+- set index ``{c, s}`` (64 sets of 8 ways),
+- tag ``{valid, ref[2:0], tx[8:3], ty[8:3]}`` (16 bits).
+
+The tag and the set index name exactly one tile, because ``tx[2:0]`` follows
+from ``c`` and ``ref[0]``, and ``ty[2:0]`` from ``s`` and ``tx[5:3]``. The
+offset of two bank columns for reference 1 keeps consecutive windows of a
+camera (reference 0, reference 1, next block, and so on, four tile columns
+apart) on different bank columns for their three-column residues. The factor
+3 on ``tx[5:3]`` spreads the three tile columns that share a bank column over
+different set rows, so that one window needs at most five ways of a set.
+``model/set_load.py`` enumerates window pairs for this mapping.
+
+Row ``r`` (0 to 7) of the tile held in way ``w`` of set ``{c, s}`` is stored
+in bank column ``c``, parity ``r[0]``, at word address ``{s, w, r[2:1]}``
+(8 bits). The banks are ``u_banks/u_bank_p<parity>_c<column>``. A word is one
+tile row of 8 pixels, pixel ``i`` in bits ``[8i+7:8i]``.
+
+Tag arrays
+^^^^^^^^^^
+
+``u_pred/u_tag0`` holds ways 0 to 3 and ``u_pred/u_tag1`` ways 4 to 7. Word
+``{c, s}`` holds way ``w`` in bits ``[16(w mod 4)+15 : 16(w mod 4)]``. A tag
+is written through the write mask, so one way changes and the others keep
+their value.
+
+Cache protocol
+--------------
+
+The predictor walks each window's tiles in tile-row order (``ty0`` to
+``ty1``, and in each row ``tx0`` to ``tx1``), one lookup a cycle. A hit
+records the way. A miss takes a victim way, writes its tag, requests a fill
+and records the way. Either way the line is pinned for the window, and the
+way goes into the window's way map at index ``(ty - ty0, tx - tx0)``.
+
+Pins and retire
+^^^^^^^^^^^^^^^
+
+Each of the 512 lines has a pinned flag and the sequence number of the last
+window that pinned it (6 bits, the window count modulo 64). A pinned line is
+never a victim. A window retires when the sequencer has issued its last bank
+read. A scrubber visits one set a cycle (64 cycles a pass) and clears the
+pinned flag of each line whose window has retired, that is whose sequence
+number lies outside the range of windows from the oldest unretired one to the
+newest walked one. Sequence numbers span at most ``LOOKAHEAD + 2`` live
+windows, and a retired line is scrubbed within 64 cycles, long before its
+number can come round again. When the scrubber's clear and a new pin meet on
+one line in one cycle, the pin wins.
+
+Victim choice
+^^^^^^^^^^^^^
+
+Among the unpinned ways of the set, an invalid way is taken first (lowest
+number), otherwise the first unpinned way at or after a 3-bit round-robin
+pointer that advances by one at every allocation. When every way is pinned
+the walker stalls until the scrubber frees one.
+
+Fills and the done count
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every miss gets a fill number, counted modulo 2^14 in the order of the misses.
+When a window's last lookup completes, its record takes the count of fills
+requested so far. The refill engine keeps a done count that advances over
+fills whose data has drained into both parities, in fill order, although AXI
+returns reads out of order. The sequencer starts a window only when the done
+count has reached the window's fill count (serial comparison on 14 bits).
+This also covers hits on lines whose fill was requested by an earlier window
+and is still in flight. With ``LOOKAHEAD`` of 24 at most 24 x 187 = 4,488
+fills can be requested while the head window waits, well inside 2^13.
+
+Tag pipeline
+^^^^^^^^^^^^
+
+- P0 registers the set index and tag of the next tile.
+- P1 is the tag read: both arrays are read, the 8 tags are compared, hit,
+  way and victim are chosen (with the pin state of the set), and all are
+  registered at the end of P1.
+- P2 writes the set: on a miss the victim's tag (through the write mask), in
+  every case the pin and sequence number of the line, the way into the way
+  map, and on a miss the fill request.
+
+The tag array takes P2's write at the edge that ends P2, which is also the
+edge at which the lookup two places behind is read, and a read at the edge of
+a write to the same word returns the old word. P1 therefore has exactly two
+bypasses, both of tag and pin: from the write in P2, and from the write that
+landed at the edge that started P1's read. The walker stalls, and only then,
+when every way of the set is pinned, when the refill queue is full, when the
+lookahead queue has no free record, and while the frame-start sweep holds the
+tag port. No set ever holds two valid ways with the same tag; the bench checks
+this as an assertion.
+
+Refill reads
+^^^^^^^^^^^^
+
+Tile ``(tx, ty)`` of a reference lies in DRAM at
+``base + ty pitch + 64 tx``, where ``base`` (64-byte aligned) and ``pitch``
+(the bytes of one padded tile row, 64-byte aligned) come from the reference's
+slot. A read fetches one tile (4 beats of 128 bits) or two neighbouring tiles
+of one tile row (8 beats) when two consecutive misses of the walk are
+``(tx, ty)`` and ``(tx + 1, ty)`` of one reference and the pair does not cross
+a 4 KB boundary. Beat ``k`` of a tile carries row ``2k`` in bits ``[63:0]``
+and row ``2k + 1`` in bits ``[127:64]``. A read is issued only with a free ID
+(16) and free tile slots (32, two an ID), so 2 KB can be in flight. Tile slot
+``f mod 32`` holds fill ``f``, so the slots free up in fill order. Rows go to
+``u_refill/u_rbuf0`` (even rows) and ``u_refill/u_rbuf1`` (odd rows) at
+address ``{slot, k}``. The two buffers drain independently into their
+parity's banks, one row a cycle each, in any cycle in which the sequencer does
+not read that bank. Reads always win. A fill is done when all eight rows are
+in the banks.
+
+The design assumes a DRAM round trip of 250 ns (275 cycles) from the address
+handshake to the first data beat. At about 44 new tiles a window, 2 KB in
+flight covers a round trip of about 360 ns at the four-camera rate.
+
+Frame start
+^^^^^^^^^^^
+
+A request with the frame-start flag first copies each committed slot of its
+camera from the shadow into the active set and clears its committed flag. A
+slot that is not committed keeps its active copy and sets its missed-swap bit
+in ``STATUS``. The request's window then enters the predictor, which first
+sweeps all 64 sets through the tag pipeline, with its bypasses, and clears the
+valid bit of every line of the camera's two reference indices. Lines that
+older windows still pin stay in the banks until those windows retire. Earlier
+windows of the camera were placed with the old slot and carry its base and
+pitch in their records, so their fills still read the old picture.
+
+Row read
+^^^^^^^^
+
+A window streams 80 rows of 4 beats. Beat ``k`` of row ``y`` holds padded
+pixels ``px + 32k`` to ``px + 32k + 31`` of padded row ``py + y``, pixel
+``px + 32k + i`` in bits ``[8i+7:8i]``. It covers tile columns
+``4k`` to ``4k + 4`` of the window (the fifth only when ``px mod 8`` is not 0),
+so five banks of parity ``(py + y)[0]``, all in different bank columns.
+
+- Cycle 1: the sequencer's five bank addresses are registered.
+- Cycle 2: the banks are read.
+- Cycle 3: the parity select and the column capture registers.
+- Cycle 4: the lane rotate puts the columns in tile order.
+- Cycle 5: the byte shift by ``px mod 8`` into the skid buffer or output
+  register.
+
+The latency from issued address to registered output is exactly 5 cycles,
+inside the 6 that the search engine's schedule allows. The sequencer issues a
+beat only when the skid buffer has room for every beat in flight, so
+``win_ready`` can fall in any cycle without losing data. Windows follow each
+other with no idle beat, so a hit stream gives exactly 320 cycles a window.
+
+Clocks, resets and modes
+------------------------
+
+``lite_clk`` is divided by two from ``clk`` outside the block, and its rising
+edges coincide with every second rising edge of ``clk`` at the ports. The two
+are related clocks and are timed together. Register values cross between the
+domains as ordinary timed paths.
+
+Each reset port feeds only the first stage of a two-flop synchronizer in its
+own domain, so assertion and release are both synchronous, and every flop of
+a domain enters and leaves reset at the same edge. Flops use synchronous
+resets, because no ASAP7 scan flop has an asynchronous reset. Every clock
+gate's enable includes its domain's reset, so a gated register still sees the
+reset edge. Both clocks must run while a reset is asserted, for at least 4
+``lite_clk`` cycles.
+
+- ``rst_n`` alone resets the whole core domain: requests, windows in flight,
+  the cache tags, pins, the refill engine and its outstanding reads, the
+  active set, the committed flags and the status bits. ``m_axi_rready`` is
+  low in reset, and afterwards any R beat whose ID has no read outstanding is
+  dropped and counted. The NoC port must be reset with ``rst_n`` (it is the
+  interface's ARESETn). After release the predictor clears all 64 tag sets
+  (64 cycles) before ``req_ready`` rises. The register file keeps its shadow
+  slots.
+- ``lite_rst_n`` alone resets the AXI4-Lite slave and the shadow slots, and
+  clears the committed flags in the core domain. A frame start then finds no
+  committed slot, keeps the active copy and sets the missed-swap bits. The
+  core keeps running.
+
+In ``shift`` mode both clock ports run at 100 MHz with ``scan_mode`` and
+``scan_en`` at 1. ``scan_mode`` bypasses the reset synchronizers and
+``scan_en`` drives the test enable of every clock gate. There are 16 chains,
+each within one clock domain, balanced in length.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Window rate, four cameras
+     - one every 561 cycles
+     - 120 x 68 blocks x 30 frames x 8 windows = 1.96 M/s at 1.1 GHz
+   * - Hit rate
+     - one every 320 cycles
+     - 80 rows x 4 beats, no idle beat
+   * - New tiles a window
+     - about 44
+     - the next block's window moves 4 tile columns, 4 x 11
+   * - Fill bandwidth
+     - 2 KB in flight, 360 ns
+     - 32 tiles x 64 B at 44 tiles per 561 cycles
+   * - Output port slack for ``win_ready``
+     - 562 ps
+     - 909 - 320 - 27 ps to the output register enables
+
+Unit interfaces
+---------------
+
+Every unit on ``clk`` has the ports ``clk``, ``rst_n`` (the synchronized core
+reset, active low, synchronous) and ``scan_en`` (test enable of its clock
+gates). ``swf_regs`` has ``lite_clk`` and ``lite_rst_n`` (synchronized)
+instead. The reset synchronizers are in ``swf_top``. A slot is packed as
+``{pitch[19:6], height[11:3], width[11:3], base[39:6], h7, ..., h0}``, 322
+bits, ``h0`` in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - regs to hset
+     - ``shadow_slots[2575:0]``, ``commit_toggle[7:0]``, ``lite_in_reset``,
+       ``status_clear_toggle``, ``status_clear_mask[17:0]``
+     - shadow slots (slot ``n`` at ``[322n+321:322n]``); a commit or a
+       ``STATUS`` clear flips its toggle on ``lite_clk``; the core acts once
+       on each change; ``lite_in_reset`` is high while the register domain is
+       in reset
+   * - hset, refill, align, look to regs
+     - ``committed[7:0]``, ``status[17:0]``, ``stray_count[15:0]``,
+       ``error_count[15:0]``, ``window_count[31:0]``, ``look_peak[4:0]``
+     - read-back values, on ``clk``
+   * - hset to refill
+     - ``status_clear[17:0]``
+     - one-cycle clear pulses for the status bits held there
+   * - xform to hset
+     - ``swap_valid``, ``swap_camera[1:0]``, ``select_slot[2:0]``,
+       ``degenerate_valid``, ``degenerate_slot[2:0]``
+     - swap request (one cycle), parameter select, degenerate event
+   * - hset to xform
+     - ``selected_slot[321:0]``
+     - active copy of the selected slot, registered, one cycle after
+       ``select_slot``
+   * - pred to xform
+     - ``init_done``
+     - the tag clear after reset has finished; ``req_ready`` waits for it
+   * - xform to pred
+     - ``window_valid``, ``window_ready``, ``window_frame_start``,
+       ``window_ref[2:0]``, ``window_px[11:0]``, ``window_py[11:0]``,
+       ``window_base[39:6]``, ``window_pitch[19:6]``,
+       ``window_width[11:3]``, ``window_height[11:3]``
+     - one placed window
+   * - pred to look
+     - ``record_open``, ``record_px[11:0]``, ``record_py[11:0]``,
+       ``record_ref[2:0]``, ``way_write``, ``way_row[3:0]``,
+       ``way_column[4:0]``, ``way_value[2:0]``, ``record_close``,
+       ``record_fill_count[13:0]``
+     - open a record at the tail, write one way map entry, close it with its
+       fill count
+   * - look to pred
+     - ``record_free``
+     - a record can be opened
+   * - look to seq
+     - ``head_valid``, ``head_px[11:0]``, ``head_py[11:0]``,
+       ``head_ref[2:0]``, ``head_fill_count[13:0]``, ``map_ways[50:0]``
+     - the oldest closed record; ``map_ways`` holds the 17 ways of the head's
+       tile row ``map_row``, column ``j`` at ``[3j+2:3j]``, one cycle after
+       ``map_row``
+   * - seq to look, pred
+     - ``head_pop``, ``map_row[3:0]``, ``retire``
+     - release the head record; select a way map row; the head window has
+       issued its last bank read
+   * - pred to refill
+     - ``fill_valid``, ``fill_ready``, ``fill_address[39:6]``, ``fill_pair``,
+       ``fill_column[2:0]``, ``fill_line0[5:0]``, ``fill_line1[5:0]``
+     - a read of one tile, or two with ``fill_pair``; ``fill_line`` is
+       ``{set row, way}``, and the second tile's bank column is
+       ``fill_column + 1``; fill numbers follow the order of tiles
+   * - refill to seq
+     - ``done_count[13:0]``
+     - fills done in order
+   * - refill to banks
+     - ``drain_valid[1:0]``, ``drain_column[5:0]``, ``drain_address[15:0]``,
+       ``drain_data[127:0]``, ``drain_accept[1:0]``
+     - one row write per parity (index 0 is parity 0), held until accepted
+   * - seq to banks
+     - ``read_valid``, ``read_parity``, ``read_columns[7:0]``,
+       ``read_address[63:0]``
+     - next cycle's bank reads, registered in ``swf_banks`` (cycle 1)
+
+A drain is accepted in a cycle in which the sequencer does not read its bank.
+The signals between ``swf_seq``, ``swf_banks`` and ``swf_align`` that carry a
+beat's column order, byte shift, last flag and buffer credit are internal to
+the row read.
