@@ -1,0 +1,47 @@
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def [file join $build_dir place $design.def]
+
+set out_dir [file join $build_dir pictures]
+file mkdir $out_dir
+
+# The images are drawn inside the viewer, which ignores display settings in batch mode.
+proc draw_pictures {out_dir} {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+
+    # LAYOUT
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_placed.png]
+
+    # POWER GRID
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_grid.png]
+
+    # PLACEMENT DENSITY
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement ShowLegend 1
+    gui::set_heatmap Placement rebuild
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_density.png]
+
+    # Cells are too small to draw at this scale, so the small picture carries the density map.
+    gui::set_heatmap Placement ShowLegend 0
+    save_image -resolution [expr {$height / 300}] [file join $out_dir swf_placed_small.png]
+}
+
+gui::show "draw_pictures $out_dir" false
