@@ -112,15 +112,22 @@ both high. ``req_ready`` is low in reset and for the 64 cycles after
      - reserved
      - not read
 
-Every request produces exactly one window, in request order. The CTU scheduler
-must send each camera's blocks in runs of at least 8 consecutive blocks of one
-block row, with each block's two references back to back (reference 0, then
-reference 1). The first block of a run brings up to 374 new tiles and each
-further block about 88, and the refill engine fetches about 63 tiles in 561
-cycles at the 250 ns round trip, so a run of 8 blocks (16 windows, 1,030 tiles
-against 1,008) is the shortest that holds the four-camera rate on average. A
-scheduler that rotates cameras block by block leaves nothing in the cache to
-reuse and misses the rate.
+Every request produces exactly one window, in request order. Block
+coordinates run from 0 to 127, and bit 7 of ``block_x`` and ``block_y`` is
+not read.
+
+The CTU scheduler must send each camera's blocks in runs of at least 24
+consecutive blocks of one block row, with each block's two references back to
+back (reference 0, then reference 1). The first block of a run brings up to
+374 new tiles and each further block about 88. The refill engine keeps 16
+reads in flight, and in the four-camera traffic run a read carries 1.7 tiles
+on average (two neighbouring tiles where both miss), so it fetches about 0.095
+tiles a cycle at the 250 ns round trip, or 53 tiles in 561 cycles. A run of
+``N`` blocks needs ``(374 + 88 (N - 1)) / 2N`` tiles a window, which falls to
+53 at 16 blocks. The traffic run measured 565 cycles a window at 16 blocks and
+545 at 24, so 24 is the shortest run that holds the four-camera rate with
+margin. A scheduler that rotates cameras block by block leaves nothing in the
+cache to reuse and misses the rate.
 
 Search windows
 --------------

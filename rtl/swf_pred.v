@@ -689,7 +689,8 @@ module swf_pred (
 
     // CHECKS
     // No set holds two valid ways with one tag, as P1 sees it with both
-    // bypasses, which is the set that P2's write lands in.
+    // bypasses, which is the set that P2's write lands in. The check waits for
+    // a known reset, so that a four-state start does not trip it.
     wire [63:0] duplicate_pairs;
 
     genvar other;
@@ -706,7 +707,7 @@ module swf_pred (
         end
     endgenerate
 
-    one_way_per_tile: assert property (@(posedge clk) disable iff (!rst_n)
+    one_way_per_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(p1_valid & ~p1_init & (|duplicate_pairs)));
 
 endmodule

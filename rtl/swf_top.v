@@ -1,6 +1,6 @@
 // Search window fetcher: warps block requests, caches reference tiles and streams search windows.
 module swf_top #(
-    parameter LOOKAHEAD = 16
+    parameter LOOKAHEAD = 8
 ) (
     // CLOCKS AND RESETS
     input  wire         clk,

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported each fault with its failing case. A second reading of
+the plan against the requirements added DR-13 to DR-17. The table keeps each
+case, the fix now in the specification and the run that covers it. Bench runs
+are named by their ``+test=`` argument (see the testbench note).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Block (10, 5) in reference 0 then reference 1 with equal motion needs
+       12 lines of one set and 66 of one bank column. Every window waits for
+       the one before it to retire, and the four-camera rate is missed.
+     - serious
+     - Bank column offset for reference 1, set row hashed with ``tx[5:3]``.
+       ``LOOKAHEAD`` never above the occupancy that the traffic model
+       reaches.
+     - ``model/set_load.py``; ``cameras`` (cycles per window, occupancy)
+   * - DR-2
+     - 16 reads of one 64-byte tile keep 1 KB in flight, enough only for a
+       186 ns round trip. At 250 ns the block fetches 74% of what four cameras
+       need.
+     - serious
+     - A read fetches one tile or two neighbouring tiles of a tile row, two
+       slots an ID, 2 KB in flight (about 360 ns). The assumed round trip is
+       250 ns.
+     - ``cameras`` at 250 ns
+   * - DR-3
+     - With 5-bit pin numbers, a line left pinned by window ``t`` reads as
+       pinned by window ``t + 32``, which then waits for itself and hangs.
+     - serious
+     - A pinned flag per line, cleared by a scrubber one set a cycle after
+       the line's window retires.
+     - Murphi message model; ``protocol`` (long hit run, then new windows in
+       the same sets)
+   * - DR-4
+     - With ``win_ready`` held low the predictor can request up to
+       ``LOOKAHEAD`` x 187 fills. A narrow fill number wraps, and a later
+       window starts before its fills are done.
+     - serious
+     - Fill counts of 14 bits with serial comparison (4,488 fills at most).
+     - ``protocol`` (``win_ready`` low over many windows with misses)
+   * - DR-5
+     - Lookup ``n`` misses and writes way ``v`` at the edge that ends P2,
+       when lookup ``n + 2`` reads the old set and takes a second way with
+       the same tag. The frame-start sweep can likewise leave an old line
+       valid.
+     - serious
+     - A second bypass from the write that landed at the edge that started
+       P1. The sweep runs through the same pipeline.
+     - Murphi tag-pipeline model; RTL assertion on duplicate tags;
+       ``frames`` (frame start right after a miss)
+   * - DR-6
+     - After ``rst_n`` with 16 reads outstanding, the first new miss reuses
+       ID 0 and the old read's beats fill the new tile.
+     - serious
+     - ``rst_n`` is the NoC port's ARESETn, and the integration notes require
+       the port to drop earlier responses. Stray beats are dropped and
+       counted.
+     - ``reset_core`` (memory model resets with ``rst_n``, stray beat after
+       release)
+   * - DR-7
+     - With ``win_ready`` low the output stage's clock gate is closed, so a
+       pulse on ``rst_n`` never reaches it and ``win_valid`` shows a stale
+       beat after release.
+     - serious
+     - Every clock gate's enable includes its domain's reset.
+     - ``reset_core`` (``rst_n`` with ``win_ready`` low)
+   * - DR-8
+     - A frame start while ``lite_rst_n`` is low copies cleared slots and
+       reads DRAM address 0 for a whole frame.
+     - serious
+     - ``lite_rst_n`` clears the committed flags. A frame start with nothing
+       committed keeps the active copy and sets a missed-swap bit.
+     - ``reset_lite``
+   * - DR-9
+     - A ready input seen only through a register loses a beat, repeats one,
+       or halves the rate.
+     - serious
+     - The four ready inputs drive their output register's load directly.
+       ``win_ready`` has 562 ps to reach its enables.
+     - ``stalls``; placed timing of the ``win_ready`` paths
+   * - DR-10
+     - About 23,000 scan flops give 58.6% on the first core estimate, and the
+       west quarter holds 85% to 103% of its area.
+     - serious
+     - Starting utilization measured with scan flops. Core sized from the
+       first synthesis. ``swf_look`` and ``swf_seq`` in the middle band.
+     - floorplan check; density map of the first placement
+   * - DR-11
+     - Over the macros only M6 runs east, about 490 tracks for 576 gather and
+       write-bus nets.
+     - minor
+     - The gather runs inside the middle band on M4 and M6.
+     - congestion map of the first global route
+   * - DR-12
+     - Where a window ends and the next begins on rows of one parity, a bank
+       is read for 8 cycles in a row.
+     - minor
+     - The specification states 8 busy cycles at most. The drain still
+       progresses.
+     - ``cameras``
+   * - DR-13
+     - Reference 1 of block ``n`` and reference 0 of block ``n + 1`` put
+       their three-column residue in the same bank column (66 tiles for 64
+       lines) with an offset of four columns.
+     - serious
+     - Reference 1 is offset by two bank columns and the set row is
+       ``ty + 3 tx[5:3]``.
+     - ``model/set_load.py``; ``cameras``
+   * - DR-14
+     - A hit in P2 pins an unpinned way while the next lookup, in P1, sees it
+       unpinned and takes it as victim, overwriting a tile still to be
+       streamed. The scrubber may also clear a pin in the cycle in which it
+       is renewed.
+     - serious
+     - P2's pin is forwarded to P1 for hits and misses, and a new pin wins
+       over the scrubber's clear.
+     - Murphi tag-pipeline model; ``protocol`` (last and first tiles of two
+       windows in one set)
+   * - DR-15
+     - An unsynchronized reset assertion reaches synchronous-reset flops at
+       different edges, leaving a half-cleared slot that a frame start then
+       copies, or ``win_valid`` metastable.
+     - serious
+     - Each reset port drives only a synchronizer, so assertion and release
+       are both synchronous.
+     - sign-off crossings (reset scheme); ``reset_core``, ``reset_lite``
+   * - DR-16
+     - Picture geometry held live in the register file changes under a
+       running frame when ``lite_rst_n`` pulses or firmware writes it.
+     - serious
+     - Width, height and pitch are part of each slot, swapped at frame start
+       with the homography and base.
+     - ``reset_lite``; ``frames``
+   * - DR-17
+     - A scheduler that rotates cameras block by block leaves nothing to
+       reuse, and each window reads 187 tiles.
+     - serious
+     - The interface requires runs of at least 8 blocks of one camera, each
+       block's references back to back.
+     - ``cameras`` at that order

@@ -1,0 +1,1757 @@
+`timescale 1ns/1ps
+
+module swf_tb;
+
+    import swf_ref_model::*;
+
+    // CLOCKS AND RESETS
+    logic   clk;
+    logic   lite_clk;
+    logic   rst_n;
+    logic   lite_rst_n;
+    real    period_ns;
+    longint cycle;
+
+    // BLOCK REQUESTS
+    logic        req_valid;
+    wire         req_ready;
+    logic [47:0] req_data;
+
+    // REGISTER ACCESS
+    logic        s_axil_awvalid;
+    wire         s_axil_awready;
+    logic [11:0] s_axil_awaddr;
+    logic        s_axil_wvalid;
+    wire         s_axil_wready;
+    logic [31:0] s_axil_wdata;
+    logic [3:0]  s_axil_wstrb;
+    wire         s_axil_bvalid;
+    logic        s_axil_bready;
+    wire  [1:0]  s_axil_bresp;
+    logic        s_axil_arvalid;
+    wire         s_axil_arready;
+    logic [11:0] s_axil_araddr;
+    wire         s_axil_rvalid;
+    logic        s_axil_rready;
+    wire  [31:0] s_axil_rdata;
+    wire  [1:0]  s_axil_rresp;
+
+    // TILE READS
+    wire         m_axi_arvalid;
+    wire         m_axi_arready;
+    wire  [3:0]  m_axi_arid;
+    wire  [39:0] m_axi_araddr;
+    wire  [7:0]  m_axi_arlen;
+    wire  [2:0]  m_axi_arsize;
+    wire  [1:0]  m_axi_arburst;
+    wire         m_axi_rvalid;
+    wire         m_axi_rready;
+    wire  [3:0]  m_axi_rid;
+    wire [127:0] m_axi_rdata;
+    wire  [1:0]  m_axi_rresp;
+    wire         m_axi_rlast;
+
+    // SEARCH WINDOWS
+    wire         win_valid;
+    logic        win_ready;
+    wire [255:0] win_data;
+    wire         win_last;
+
+    // SCAN
+    logic        scan_en;
+    logic        scan_mode;
+    logic [15:0] scan_in;
+    wire  [15:0] scan_out;
+
+    swf_top dut (
+        .clk            (clk),
+        .lite_clk       (lite_clk),
+        .rst_n          (rst_n),
+        .lite_rst_n     (lite_rst_n),
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_data       (req_data),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (s_axil_awready),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (s_axil_wready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_bresp   (s_axil_bresp),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (s_axil_arready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready),
+        .s_axil_rdata   (s_axil_rdata),
+        .s_axil_rresp   (s_axil_rresp),
+        .m_axi_arvalid  (m_axi_arvalid),
+        .m_axi_arready  (m_axi_arready),
+        .m_axi_arid     (m_axi_arid),
+        .m_axi_araddr   (m_axi_araddr),
+        .m_axi_arlen    (m_axi_arlen),
+        .m_axi_arsize   (m_axi_arsize),
+        .m_axi_arburst  (m_axi_arburst),
+        .m_axi_rvalid   (m_axi_rvalid),
+        .m_axi_rready   (m_axi_rready),
+        .m_axi_rid      (m_axi_rid),
+        .m_axi_rdata    (m_axi_rdata),
+        .m_axi_rresp    (m_axi_rresp),
+        .m_axi_rlast    (m_axi_rlast),
+        .win_valid      (win_valid),
+        .win_ready      (win_ready),
+        .win_data       (win_data),
+        .win_last       (win_last),
+        .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // MEMORY SYSTEM
+    logic [7:0]  arready_gap_percent;
+    logic [7:0]  rvalid_gap_percent;
+    logic        out_of_order;
+    logic        interleave;
+    logic [9:0]  error_per_mille;
+    logic [9:0]  rlast_error_per_mille;
+    logic [9:0]  stray_per_mille;
+    logic        stray_request;
+    logic [31:0] dram_seed;
+    int unsigned reads_total;
+    int unsigned reads_outstanding;
+    int unsigned peak_outstanding;
+    int unsigned error_beats;
+    int unsigned stray_beats;
+    int unsigned dram_protocol_errors;
+
+    swf_dram_model u_dram (
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .arready_gap_percent   (arready_gap_percent),
+        .rvalid_gap_percent    (rvalid_gap_percent),
+        .out_of_order          (out_of_order),
+        .interleave            (interleave),
+        .error_per_mille       (error_per_mille),
+        .rlast_error_per_mille (rlast_error_per_mille),
+        .stray_per_mille       (stray_per_mille),
+        .stray_request         (stray_request),
+        .seed                  (dram_seed),
+        .arvalid               (m_axi_arvalid),
+        .arready               (m_axi_arready),
+        .arid                  (m_axi_arid),
+        .araddr                (m_axi_araddr),
+        .arlen                 (m_axi_arlen),
+        .arsize                (m_axi_arsize),
+        .arburst               (m_axi_arburst),
+        .rvalid                (m_axi_rvalid),
+        .rready                (m_axi_rready),
+        .rid                   (m_axi_rid),
+        .rdata                 (m_axi_rdata),
+        .rresp                 (m_axi_rresp),
+        .rlast                 (m_axi_rlast),
+        .reads_total           (reads_total),
+        .reads_outstanding     (reads_outstanding),
+        .peak_outstanding      (peak_outstanding),
+        .error_beats           (error_beats),
+        .stray_beats           (stray_beats),
+        .protocol_errors       (dram_protocol_errors)
+    );
+
+    // RUN SETTINGS
+    string       test_name;
+    int          seed;
+    int          win_ready_percent;    // chance that win_ready is high in a cycle
+    bit          win_ready_hold_low;
+    int          request_gap_percent;
+    int          lite_stall_percent;   // chance that bready or rready is low in a cycle
+    longint      cycle_limit;
+
+    // PARAMETER SETS
+    localparam int SET_COUNT = 12;
+    logic [31:0] homography_words [0:8*SET_COUNT+7];
+
+    // RANDOM NUMBERS
+    logic [31:0] random_state;
+
+    function automatic logic [31:0] random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random32() % 32'(limit));
+    endfunction
+
+    function automatic bit chance(int percent);
+        return random_below(100) < percent;
+    endfunction
+
+    // ERRORS AND END OF RUN
+    int          errors;
+    int          windows_checked;
+    int unsigned total_error_beats;
+    int unsigned total_stray_beats;
+
+    task automatic finish_run();
+        errors += int'(dram_protocol_errors);
+        $display("%s: %0d windows checked, %0d reads, %0d beats with a bad response or rlast, %0d stray beats, %0d cycles",
+                 test_name, windows_checked, reads_total, total_error_beats, total_stray_beats, cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors in %s", errors, test_name);
+        end
+        $finish;
+    endtask
+
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH ERROR at cycle %0d: %s", cycle, message);
+        if (errors >= 20) begin
+            finish_run();
+        end
+    endtask
+
+    // CLOCKS
+    // Both clocks change in one process, so that lite_clk rises in the same
+    // time step as clk and neither domain sees the other's update early.
+    initial begin
+        int unsigned period_ps;
+        int unsigned high_ps;
+        clk = 1'b0;
+        lite_clk = 1'b0;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.909;
+        end
+        period_ps = int'(period_ns * 1000.0 + 0.5);
+        high_ps = period_ps / 2;
+        #1;
+        forever begin
+            clk = 1'b1;
+            lite_clk = !lite_clk;
+            #(real'(high_ps) / 1000.0);
+            clk = 1'b0;
+            #(real'(period_ps - high_ps) / 1000.0);
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // RESET TRACKING
+    // Mirrors of the two-flop synchronizers: a domain's outputs show the reset
+    // from the third edge after its port falls until the second after it rises.
+    logic core_sync1;
+    logic core_sync2;
+    logic core_sync3;
+    logic core_sync4;
+    logic core_armed;
+    int   core_release_edges;
+    logic lite_sync1;
+    logic lite_sync2;
+    logic lite_sync3;
+    logic lite_armed;
+
+    always @(posedge clk) begin
+        core_sync1 <= rst_n;
+        core_sync2 <= core_sync1;
+        core_sync3 <= core_sync2;
+        core_sync4 <= core_sync3;
+        if (!core_sync3) begin
+            core_armed <= 1'b1;
+        end
+        if (!rst_n) begin
+            core_release_edges <= 0;
+        end else if (core_release_edges < 1000) begin
+            core_release_edges <= core_release_edges + 1;
+        end
+    end
+
+    always @(posedge lite_clk) begin
+        lite_sync1 <= lite_rst_n;
+        lite_sync2 <= lite_sync1;
+        lite_sync3 <= lite_sync2;
+        if (!lite_sync3) begin
+            lite_armed <= 1'b1;
+        end
+    end
+
+    // REFERENCE STATE
+    swf_model    model;
+    window_t     expected [$];
+    request_t    request_queue [$];
+    request_t    presented;
+    int          beat_index;
+    int          windows_started;
+    int          requests_accepted;
+    int          accepted_since_reset;
+    longint      window_first_beat [int];
+    longint      window_last_beat [int];
+    longint      last_progress;
+    int          last_frame_start [4];  // window number of each camera's latest frame start
+    int unsigned seen_error_beats;
+    int unsigned seen_stray_beats;
+
+    // REQUEST DRIVER
+    always @(posedge clk) begin
+        window_t window;
+        logic [31:0] reserved;
+        if (req_valid && req_ready && core_armed && core_sync3) begin
+            window = model.accept(presented);
+            expected.push_back(window);
+            requests_accepted++;
+            accepted_since_reset++;
+            last_progress = cycle;
+            if (presented.frame_start) begin
+                last_frame_start[presented.ref_index >> 1] = int'(window.number);
+            end
+        end
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+        end else if (!req_valid || req_ready) begin
+            if (request_queue.size() > 0 && !chance(request_gap_percent)) begin
+                presented = request_queue.pop_front();
+                reserved = random32();
+                req_valid <= 1'b1;
+                req_data <= {reserved[27:0], presented.frame_start, presented.ref_index,
+                             presented.block_y, presented.block_x};
+            end else begin
+                req_valid <= 1'b0;
+            end
+        end
+    end
+
+    // WINDOW READY
+    always @(posedge clk) begin
+        win_ready <= !win_ready_hold_low && chance(win_ready_percent);
+    end
+
+    // SCOREBOARD
+    always @(posedge clk) begin
+        logic [255:0] expected_data;
+        if (win_valid && win_ready && core_armed && core_sync3) begin
+            last_progress = cycle;
+            if (expected.size() == 0) begin
+                fail("window beat with no request outstanding");
+            end else begin
+                expected_data = window_beat(expected[0], beat_index);
+                if (beat_index == 0) begin
+                    window_first_beat[int'(expected[0].number)] = cycle;
+                    windows_started++;
+                end
+                if (win_data !== expected_data) begin
+                    fail($sformatf("window %0d (ref %0d, px %0d, py %0d) beat %0d: data %h, expected %h",
+                                   expected[0].number, expected[0].ref_index, expected[0].px, expected[0].py,
+                                   beat_index, win_data, expected_data));
+                end
+                if (win_last !== (beat_index == WINDOW_BEATS - 1)) begin
+                    fail($sformatf("window %0d beat %0d: win_last %b", expected[0].number, beat_index, win_last));
+                end
+                beat_index++;
+                if (beat_index == WINDOW_BEATS) begin
+                    window_last_beat[int'(expected[0].number)] = cycle;
+                    void'(expected.pop_front());
+                    beat_index = 0;
+                    windows_checked++;
+                    model.count_window();
+                end
+            end
+        end
+    end
+
+    // READ EVENTS
+    always @(posedge clk) begin
+        if (error_beats < seen_error_beats) begin
+            seen_error_beats = 0;
+        end
+        while (seen_error_beats < error_beats) begin
+            model.count_error();
+            seen_error_beats++;
+            total_error_beats++;
+        end
+        if (stray_beats < seen_stray_beats) begin
+            seen_stray_beats = 0;
+        end
+        while (seen_stray_beats < stray_beats) begin
+            model.count_stray();
+            seen_stray_beats++;
+            total_stray_beats++;
+        end
+        if (m_axi_arvalid && m_axi_arready || m_axi_rvalid && m_axi_rready) begin
+            last_progress = cycle;
+        end
+    end
+
+    // PORT PROTOCOL
+    logic         last_win_valid;
+    logic         last_win_ready;
+    logic [255:0] last_win_data;
+    logic         last_win_last;
+    logic         last_arvalid;
+    logic         last_arready;
+    logic [58:0]  last_ar;
+    logic         last_bvalid;
+    logic         last_bready;
+    logic [1:0]   last_bresp;
+    logic         last_rvalid;
+    logic         last_rready;
+    logic [33:0]  last_r;
+
+    always @(posedge clk) begin
+        if (core_armed) begin
+            if (!core_sync3) begin
+                if (req_ready !== 1'b0 || win_valid !== 1'b0 || m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0) begin
+                    fail($sformatf("core port active in reset: req_ready %b win_valid %b arvalid %b rready %b",
+                                   req_ready, win_valid, m_axi_arvalid, m_axi_rready));
+                end
+            end else begin
+                if (!core_sync4 && win_valid !== 1'b0) begin
+                    fail("win_valid high in the first cycle after the core reset");
+                end
+                if (core_release_edges < 64 && req_ready !== 1'b0) begin
+                    fail($sformatf("req_ready high %0d cycles after rst_n rose", core_release_edges));
+                end
+                if (m_axi_rready !== 1'b1) begin
+                    fail("m_axi_rready low out of reset");
+                end
+                if (^{req_ready, win_valid, m_axi_arvalid} === 1'bx) begin
+                    fail("unknown value on a core valid or ready output");
+                end
+                if (core_sync4 && last_win_valid && !last_win_ready) begin
+                    if (win_valid !== 1'b1 || win_data !== last_win_data || win_last !== last_win_last) begin
+                        fail("window beat changed while win_ready was low");
+                    end
+                end
+                if (core_sync4 && last_arvalid && !last_arready) begin
+                    if (m_axi_arvalid !== 1'b1
+                        || {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst} !== last_ar) begin
+                        fail("read address changed while m_axi_arready was low");
+                    end
+                end
+            end
+        end
+        last_win_valid <= win_valid;
+        last_win_ready <= win_ready;
+        last_win_data <= win_data;
+        last_win_last <= win_last;
+        last_arvalid <= m_axi_arvalid;
+        last_arready <= m_axi_arready;
+        last_ar <= {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst};
+    end
+
+    always @(posedge lite_clk) begin
+        if (lite_armed) begin
+            if (!lite_sync3) begin
+                if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
+                    fail("AXI4-Lite slave output active in reset");
+                end
+            end else begin
+                if (^{s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} === 1'bx) begin
+                    fail("unknown value on an AXI4-Lite valid or ready output");
+                end
+                if (last_bvalid && !last_bready && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_bresp)) begin
+                    fail("write response changed while s_axil_bready was low");
+                end
+                if (last_rvalid && !last_rready && (s_axil_rvalid !== 1'b1 || {s_axil_rdata, s_axil_rresp} !== last_r)) begin
+                    fail("read data changed while s_axil_rready was low");
+                end
+            end
+        end
+        last_bvalid <= s_axil_bvalid && lite_sync3;
+        last_bready <= s_axil_bready;
+        last_bresp <= s_axil_bresp;
+        last_rvalid <= s_axil_rvalid && lite_sync3;
+        last_rready <= s_axil_rready;
+        last_r <= {s_axil_rdata, s_axil_rresp};
+    end
+
+    // WATCHDOG
+    always @(posedge clk) begin
+        if (cycle > cycle_limit) begin
+            fail($sformatf("time out after %0d cycles", cycle));
+            finish_run();
+        end
+        if (win_ready_hold_low || request_queue.size() == 0 && !req_valid && expected.size() == 0) begin
+            last_progress = cycle;
+        end
+        if (cycle - last_progress > 20000) begin
+            fail($sformatf("no progress for 20000 cycles with %0d windows and %0d requests waiting",
+                           expected.size(), request_queue.size()));
+            finish_run();
+        end
+    end
+
+    // AXI4-LITE MASTER
+    function automatic bit lite_ready_now();
+        return !chance(lite_stall_percent);
+    endfunction
+
+    // order: 0 AW and W together, 1 AW ahead of W, 2 W ahead of AW
+    task automatic lite_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input int order, output logic [1:0] response);
+        int  aw_delay;
+        int  w_delay;
+        int  waited;
+        bit  aw_done;
+        bit  w_done;
+        aw_delay = (order == 2) ? 2 + random_below(4) : 0;
+        w_delay = (order == 1) ? 2 + random_below(4) : 0;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        waited = 0;
+        @(negedge clk);
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_awvalid = (aw_delay == 0);
+        s_axil_wvalid = (w_delay == 0);
+        s_axil_bready = lite_ready_now();
+        forever begin
+            @(posedge lite_clk);
+            waited++;
+            if (s_axil_awvalid && s_axil_awready) begin
+                aw_done = 1'b1;
+            end
+            if (s_axil_wvalid && s_axil_wready) begin
+                w_done = 1'b1;
+            end
+            if (s_axil_bvalid && s_axil_bready) begin
+                if (!aw_done || !w_done) begin
+                    fail($sformatf("write response at %h before AW and W were taken", address));
+                end
+                response = s_axil_bresp;
+                break;
+            end
+            if (waited > 200) begin
+                fail($sformatf("no write response at %h", address));
+                response = 2'bxx;
+                break;
+            end
+            @(negedge clk);
+            s_axil_awvalid = !aw_done && waited >= aw_delay;
+            s_axil_wvalid = !w_done && waited >= w_delay;
+            s_axil_bready = lite_ready_now();
+        end
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+    endtask
+
+    task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+        int waited;
+        bit ar_done;
+        ar_done = 1'b0;
+        waited = 0;
+        @(negedge clk);
+        s_axil_araddr = address;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = lite_ready_now();
+        forever begin
+            @(posedge lite_clk);
+            waited++;
+            if (s_axil_arvalid && s_axil_arready) begin
+                ar_done = 1'b1;
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+                if (!ar_done) begin
+                    fail($sformatf("read data at %h before its address was taken", address));
+                end
+                data = s_axil_rdata;
+                response = s_axil_rresp;
+                break;
+            end
+            if (waited > 200) begin
+                fail($sformatf("no read data at %h", address));
+                data = 'x;
+                response = 2'bxx;
+                break;
+            end
+            @(negedge clk);
+            s_axil_arvalid = !ar_done;
+            s_axil_rready = lite_ready_now();
+        end
+        @(negedge clk);
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+    endtask
+
+    // REGISTER ACCESS WITH CHECKS
+    function automatic int slot_of(logic [11:0] address);
+        if (address >= 12'h100 && address < 12'h300) begin
+            return int'(address - 12'h100) / 64;
+        end
+        return -1;
+    endfunction
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+        logic [1:0] response;
+        logic [1:0] expected_response;
+        int slot;
+        slot = slot_of(address);
+        if (slot >= 0 && model.is_listed(address)) begin
+            if (model.committed[slot]) begin
+                fail($sformatf("bench sequence writes slot %0d while it is committed", slot));
+            end
+            wait_swap_done(slot >> 1);
+        end
+        lite_write(address, data, strobe, random_below(3), response);
+        expected_response = model.write(address, data, strobe);
+        if (response !== expected_response) begin
+            fail($sformatf("write %h to %h strobe %b: response %b, expected %b", data, address, strobe,
+                           response, expected_response));
+        end
+    endtask
+
+    task automatic reg_check(input logic [11:0] address);
+        logic [31:0] data;
+        logic [1:0]  response;
+        logic [31:0] expected_data;
+        logic [1:0]  expected_response;
+        lite_read(address, data, response);
+        model.read(address, expected_data, expected_response);
+        if (address == ADDR_LOOK_PEAK) begin
+            if (response !== RESP_OKAY || data[31:5] !== '0 || data[4:0] > 5'd24
+                || (accepted_since_reset > 0) != (data[4:0] != 5'd0)) begin
+                fail($sformatf("LOOK_PEAK reads %h response %b", data, response));
+            end
+        end else if (data !== expected_data || response !== expected_response) begin
+            fail($sformatf("read %h: %h response %b, expected %h response %b", address, data, response,
+                           expected_data, expected_response));
+        end
+    endtask
+
+    task automatic read_look_peak(output int peak);
+        logic [31:0] data;
+        logic [1:0]  response;
+        lite_read(ADDR_LOOK_PEAK, data, response);
+        peak = int'(data[4:0]);
+    endtask
+
+    task automatic check_core_registers();
+        reg_check(ADDR_COMMIT);
+        reg_check(ADDR_STATUS);
+        reg_check(ADDR_STRAY_COUNT);
+        reg_check(ADDR_ERROR_COUNT);
+        reg_check(ADDR_WINDOW_COUNT);
+        reg_check(ADDR_LOOK_PEAK);
+    endtask
+
+    task automatic check_all_registers();
+        for (int address = 0; address <= int'(ADDR_LOOK_PEAK); address += 4) begin
+            reg_check(12'(address));
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int offset = 0; offset <= 'h30; offset += 4) begin
+                reg_check(slot_address(slot, offset));
+            end
+        end
+    endtask
+
+    // SLOTS
+    function automatic slot_t make_slot(int parameter_set, logic [39:0] base, int width, int height);
+        slot_t slot;
+        for (int i = 0; i < 8; i++) begin
+            slot.h[i] = homography_words[8 * parameter_set + i];
+        end
+        slot.base = base[39:6];
+        slot.width = 9'(width / 8);
+        slot.height = 9'(height / 8);
+        slot.pitch = 14'((width + 128) / 8);
+        return slot;
+    endfunction
+
+    // The bases sit 64-byte aligned but off the 4 KB grid, so that pairs of
+    // tiles meet 4 KB boundaries at varying places.
+    function automatic logic [39:0] slot_base(int slot);
+        return 40'h01_2340_0000 + 40'(slot) * 40'h0100_0000 + 40'(64 * (3 + 7 * slot));
+    endfunction
+
+    task automatic write_slot(input int slot, input slot_t value);
+        int order [13];
+        int pick;
+        int swap;
+        logic [31:0] word;
+        for (int i = 0; i < 13; i++) begin
+            order[i] = i;
+        end
+        for (int i = 12; i > 0; i--) begin
+            pick = random_below(i + 1);
+            swap = order[i];
+            order[i] = order[pick];
+            order[pick] = swap;
+        end
+        for (int i = 0; i < 13; i++) begin
+            case (order[i])
+                8:  word = {value.base[31:6], 6'b0};
+                9:  word = {24'b0, value.base[39:32]};
+                10: word = {20'b0, value.width, 3'b0};
+                11: word = {20'b0, value.height, 3'b0};
+                12: word = {12'b0, value.pitch, 6'b0};
+                default: word = value.h[order[i]];
+            endcase
+            reg_write(slot_address(slot, 4 * order[i]), word);
+        end
+    endtask
+
+    // A base of 0 stands for the slot's own default base.
+    task automatic configure_slot(input int slot, input int parameter_set, input int width = 3840,
+                                  input int height = 2160, input logic [39:0] base = 40'h0);
+        write_slot(slot, make_slot(parameter_set, (base == 40'h0) ? slot_base(slot) : base, width, height));
+    endtask
+
+    // A commit is kept clear of every frame start of its cameras: the earlier
+    // one has been evaluated, and the next is presented 8 cycles after B.
+    task automatic commit(input logic [7:0] mask);
+        for (int camera = 0; camera < 4; camera++) begin
+            if (mask[2 * camera +: 2] != 2'b00) begin
+                foreach (request_queue[i]) begin
+                    if (request_queue[i].frame_start && request_queue[i].ref_index[2:1] == 2'(camera)) begin
+                        fail("bench sequence commits while a frame start of the camera waits");
+                    end
+                end
+                wait_swap_done(camera);
+            end
+        end
+        reg_write(ADDR_COMMIT, {24'b0, mask});
+        wait_cycles(8);
+    endtask
+
+    task automatic wait_swap_done(input int camera);
+        longint start;
+        start = cycle;
+        while (last_frame_start[camera] >= 0 && !window_first_beat.exists(last_frame_start[camera])
+               || req_valid && presented.frame_start && presented.ref_index[2:1] == 2'(camera)) begin
+            @(posedge clk);
+            if (cycle - start > 100000) begin
+                fail("frame start never streamed");
+                break;
+            end
+        end
+    endtask
+
+    // REQUESTS
+    task automatic push_request(input int slot, input int block_x, input int block_y, input bit frame_start = 1'b0);
+        request_t request;
+        request.block_x = 8'(block_x);
+        request.block_y = 8'(block_y);
+        request.ref_index = 3'(slot);
+        request.frame_start = frame_start;
+        request_queue.push_back(request);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_windows();
+        while (request_queue.size() > 0 || req_valid || expected.size() > 0) begin
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic wait_reads_settle();
+        int unsigned reads;
+        int          still;
+        still = 0;
+        while (still < 400) begin
+            reads = reads_total;
+            @(posedge clk);
+            still = (reads == reads_total && reads_outstanding == 0) ? still + 1 : 0;
+        end
+    endtask
+
+    task automatic wait_quiet();
+        wait_windows();
+        while (reads_outstanding != 0) begin
+            @(posedge clk);
+        end
+        wait_cycles(32);
+    endtask
+
+    // RESETS
+    task automatic core_reset_pulse(input int length);
+        @(negedge clk);
+        rst_n = 1'b0;
+        request_queue.delete();
+        repeat (length) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        expected.delete();
+        beat_index = 0;
+        accepted_since_reset = 0;
+        model.core_reset();
+        for (int camera = 0; camera < 4; camera++) begin
+            last_frame_start[camera] = -1;
+        end
+    endtask
+
+    task automatic lite_reset_pulse(input int length);
+        @(negedge clk);
+        lite_rst_n = 1'b0;
+        model.lite_reset();
+        repeat (length) @(posedge lite_clk);
+        @(negedge clk);
+        lite_rst_n = 1'b1;
+    endtask
+
+    task automatic send_stray_beat();
+        @(negedge clk);
+        stray_request = 1'b1;
+        @(negedge clk);
+        stray_request = 1'b0;
+    endtask
+
+    // FIGURES
+    function automatic string cycles_text(longint cycles, int windows);
+        if (cycles % windows == 0) begin
+            return $sformatf("%0d", cycles / windows);
+        end
+        return $sformatf("%0.2f", real'(cycles) / real'(windows));
+    endfunction
+
+    // TEST: SUSTAINED HIT WORKLOAD
+    // The four windows below use at most 8 lines of any set, so after the
+    // first pass every lookup hits and nothing is evicted.
+    task automatic test_workload();
+        request_t group [4];
+        int       peak;
+        int       passes;
+        int       first;
+        int       last;
+        longint   cycles;
+
+        configure_slot(0, 1);
+        configure_slot(1, 0);
+        configure_slot(2, 2);
+        configure_slot(3, 3);
+        configure_slot(4, 8);
+        configure_slot(5, 2);
+        configure_slot(6, 0);
+        configure_slot(7, 3);
+        commit(8'hFF);
+
+        group[0] = '{block_x: 8'd77, block_y: 8'd32, ref_index: 3'd0, frame_start: 1'b1};
+        group[1] = '{block_x: 8'd78, block_y: 8'd32, ref_index: 3'd0, frame_start: 1'b0};
+        group[2] = '{block_x: 8'd21, block_y: 8'd27, ref_index: 3'd3, frame_start: 1'b1};
+        group[3] = '{block_x: 8'd22, block_y: 8'd27, ref_index: 3'd3, frame_start: 1'b0};
+        check_group_fits(group);
+
+        // The first pass waits on a low win_ready until its fills are done, so
+        // that all four records are open at once.
+        win_ready_hold_low = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+            push_request(group[i].ref_index, group[i].block_x, group[i].block_y, group[i].frame_start);
+        end
+        wait_reads_settle();
+        read_look_peak(peak);
+        if (peak < 3 || peak > 4) begin
+            fail($sformatf("LOOK_PEAK reads %0d with four windows waiting", peak));
+        end
+        win_ready_hold_low = 1'b0;
+
+        passes = 6;
+        for (int pass = 1; pass < passes; pass++) begin
+            for (int i = 0; i < 4; i++) begin
+                push_request(group[i].ref_index, group[i].block_x, group[i].block_y);
+            end
+        end
+        wait_quiet();
+
+        first = 8;
+        last = 4 * passes - 1;
+        cycles = window_first_beat[last] - window_first_beat[first];
+        $display("FIGURE cycles_per_window %s", cycles_text(cycles, last - first));
+        if (cycles > longint'(320 * (last - first))) begin
+            fail($sformatf("hit windows took %0d cycles for %0d windows", cycles, last - first));
+        end
+        check_core_registers();
+    endtask
+
+    task automatic check_group_fits(input request_t group [4]);
+        logic [14:0] tags [64][$];
+        window_t  window;
+        slot_t    slot;
+        int       set;
+        bit       known;
+        for (int i = 0; i < 4; i++) begin
+            slot = model.shadow[group[i].ref_index];
+            window = place(slot, group[i], 0);
+            for (int ty = first_tile_y(window); ty <= last_tile_y(window); ty++) begin
+                for (int tx = first_tile_x(window); tx <= last_tile_x(window); tx++) begin
+                    set = int'(set_index(group[i].ref_index, 9'(tx), 9'(ty)));
+                    known = 1'b0;
+                    for (int k = 0; k < tags[set].size(); k++) begin
+                        if (tags[set][k] == tile_tag(group[i].ref_index, 9'(tx), 9'(ty))) begin
+                            known = 1'b1;
+                        end
+                    end
+                    if (!known) begin
+                        tags[set].push_back(tile_tag(group[i].ref_index, 9'(tx), 9'(ty)));
+                    end
+                end
+            end
+        end
+        for (int set_number = 0; set_number < 64; set_number++) begin
+            if (tags[set_number].size() > 8) begin
+                fail($sformatf("bench setup: hit group needs %0d lines of set %0d", tags[set_number].size(), set_number));
+            end
+        end
+    endtask
+
+    // TEST: FOUR CAMERAS AT THE ASSUMED ROUND TRIP
+    task automatic test_cameras();
+        int     rounds;
+        int     count;
+        int     peak;
+        longint cycles;
+        int     reference_set [8];
+
+        reference_set = '{1, 0, 2, 3, 0, 1, 3, 2};
+        for (int slot = 0; slot < 8; slot++) begin
+            configure_slot(slot, reference_set[slot]);
+        end
+        commit(8'hFF);
+
+        rounds = 1;
+        for (int round = 0; round < rounds; round++) begin
+            for (int camera = 0; camera < 4; camera++) begin
+                for (int block = 0; block < 24; block++) begin
+                    push_request(2 * camera, 16 + 5 * camera + 24 * round + block, 8 + 14 * camera,
+                                 round == 0 && block == 0);
+                    push_request(2 * camera + 1, 16 + 5 * camera + 24 * round + block, 8 + 14 * camera);
+                end
+            end
+        end
+        wait_quiet();
+
+        count = 192 * rounds;
+        cycles = window_last_beat[count - 1] - window_last_beat[0];
+        read_look_peak(peak);
+        $display("FIGURE camera_cycles_per_window %s", cycles_text(cycles, count - 1));
+        $display("FIGURE lookahead_occupancy %0d", peak);
+        $display("reads %0d, peak outstanding %0d", reads_total, peak_outstanding);
+        if (cycles > longint'(561 * (count - 1))) begin
+            fail($sformatf("four cameras took %0d cycles for %0d windows", cycles, count - 1));
+        end
+        check_core_registers();
+    endtask
+
+    // TEST: OUT-OF-ORDER, INTERLEAVED AND FAULTY READ DATA
+    task automatic test_dram();
+        out_of_order = 1'b1;
+        interleave = 1'b1;
+        arready_gap_percent = 8'd20;
+        rvalid_gap_percent = 8'd20;
+        error_per_mille = 10'd15;
+        rlast_error_per_mille = 10'd15;
+        stray_per_mille = 10'd4;
+
+        configure_slot(0, 1);
+        configure_slot(1, 2);
+        configure_slot(2, 3);
+        configure_slot(3, 0);
+        commit(8'h0F);
+        for (int block = 0; block < 8; block++) begin
+            push_request(0, 40 + block, 20, block == 0);
+            push_request(1, 40 + block, 20);
+        end
+        push_request(2, 40, 29, 1'b1);
+        wait_quiet();
+        error_per_mille = 10'd0;
+        rlast_error_per_mille = 10'd0;
+        stray_per_mille = 10'd0;
+
+        // stray beats after the traffic
+        for (int i = 0; i < 3; i++) begin
+            send_stray_beat();
+            wait_cycles(10);
+        end
+        wait_cycles(20);
+        if (total_error_beats == 0 || total_stray_beats < 3) begin
+            fail("bench setup: no error or stray beats were sent");
+        end
+        check_core_registers();
+
+        reg_write(ADDR_STATUS, 32'h0001_0000, 4'b0100);
+        wait_cycles(8);
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'h0003_0000, 4'b0011);
+        wait_cycles(8);
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'h0003_0000, 4'b0100);
+        wait_cycles(8);
+        check_core_registers();
+
+        // faults again after the clear
+        error_per_mille = 10'd30;
+        for (int block = 0; block < 2; block++) begin
+            push_request(2, 60 + block, 50);
+        end
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // TEST: RANDOM STALLS ON EVERY READY INPUT
+    task automatic test_stalls();
+        logic [31:0] data;
+        logic [1:0]  response;
+        win_ready_percent = 55;
+        arready_gap_percent = 8'd35;
+        rvalid_gap_percent = 8'd35;
+        request_gap_percent = 30;
+        lite_stall_percent = 50;
+        out_of_order = 1'b1;
+        interleave = seed[0];
+
+        configure_slot(0, 1);
+        configure_slot(1, 0);
+        configure_slot(4, 3);
+        configure_slot(5, 2);
+        configure_slot(7, 0, 1920, 1080);
+        commit(8'h33);
+        for (int block = 0; block < 4; block++) begin
+            push_request(0, 30 + block, 12, block == 0);
+            push_request(1, 30 + block, 12);
+        end
+        for (int block = 0; block < 4; block++) begin
+            push_request(4, 70 + block, 40, block == 0);
+            push_request(5, 70 + block, 40);
+        end
+
+        // register traffic while the windows stream
+        while (request_queue.size() > 0 || expected.size() > 0) begin
+            case (random_below(3))
+                0: reg_check(ADDR_ID);
+                1: reg_check(slot_address(random_below(8), 4 * random_below(13)));
+                default: reg_write(slot_address(7, 4 * random_below(8)), random32(), 4'(random32()));
+            endcase
+        end
+        wait_quiet();
+        win_ready_percent = 100;
+        check_core_registers();
+        check_all_registers();
+    endtask
+
+    // TEST: FRAME STARTS AND SWAPS
+    task automatic find_last_tile_in_set(input int slot, input int target, input int row, output int block_x,
+                                         output int block_y);
+        request_t request;
+        window_t  window;
+        block_x = -1;
+        block_y = -1;
+        for (int by = row; by < row + 8 && block_x < 0; by++) begin
+            for (int bx = 40; bx < 110 && block_x < 0; bx++) begin
+                request = '{block_x: 8'(bx), block_y: 8'(by), ref_index: 3'(slot), frame_start: 1'b0};
+                window = place(model.active[slot], request, 0);
+                if (int'(set_index(3'(slot), 9'(last_tile_x(window)), 9'(last_tile_y(window)))) == target) begin
+                    block_x = bx;
+                    block_y = by;
+                end
+            end
+        end
+        if (block_x < 0) begin
+            fail($sformatf("bench setup: no block ends in set %0d", target));
+            block_x = 4;
+            block_y = row;
+        end
+    endtask
+
+    task automatic test_swaps();
+        int targets [3];
+        int block_x;
+        int block_y;
+
+        for (int slot = 0; slot < 8; slot++) begin
+            configure_slot(slot, slot % 4);
+        end
+        commit(8'hFF);
+        for (int camera = 0; camera < 4; camera++) begin
+            push_request(2 * camera + camera % 2, 20 + camera, 10, 1'b1);
+        end
+        wait_windows();
+
+        // swap with older windows of the camera still in flight
+        configure_slot(0, 1, 3840, 2160, slot_base(0) + 40'h80_0000);
+        configure_slot(1, 0, 3840, 2160, slot_base(1) + 40'h80_0000);
+        commit(8'h03);
+        win_ready_hold_low = 1'b1;
+        for (int block = 0; block < 2; block++) begin
+            push_request(0, 30 + block, 10);
+            push_request(1, 30 + block, 10);
+        end
+        push_request(0, 32, 10, 1'b1);
+        push_request(1, 32, 10);
+        push_request(0, 31, 10);
+        wait_cycles(2500);
+        win_ready_hold_low = 1'b0;
+        wait_windows();
+
+        // missed swap of one slot
+        configure_slot(2, 3, 1920, 1080);
+        commit(8'h04);
+        push_request(2, 12, 12, 1'b1);
+        push_request(3, 12, 12);
+        wait_windows();
+        check_core_registers();
+
+        // shadow written but not committed
+        configure_slot(4, 2, 2560, 1440);
+        push_request(4, 40, 30, 1'b1);
+        push_request(5, 40, 30);
+        wait_windows();
+        commit(8'h10);
+        push_request(4, 41, 30, 1'b1);
+        push_request(5, 41, 30);
+        wait_windows();
+
+        // frame start right behind a window whose last lookup misses
+        targets = '{0, 1, 63};
+        for (int i = 0; i < 3; i++) begin
+            find_last_tile_in_set(6, targets[i], 4 + 12 * i, block_x, block_y);
+            configure_slot(6, 2, 3840, 2160, slot_base(6) + 40'(i + 1) * 40'h40_0000);
+            commit(8'h40);
+            push_request(6, block_x, block_y);
+            push_request(6, block_x, block_y, 1'b1);
+            wait_windows();
+        end
+        wait_quiet();
+        check_core_registers();
+
+        // clear the status bits a byte at a time
+        reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b0001);
+        wait_cycles(8);
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1110);
+        wait_cycles(8);
+        check_core_registers();
+    endtask
+
+    // TEST: REGISTER ACCESS
+    // A read and a write of one register in the same cycle. The read must return
+    // the old value when it is taken no later than the write.
+    task automatic write_and_read_together(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] read_data;
+        logic [1:0]  read_response;
+        logic [1:0]  write_response;
+        logic [1:0]  dummy;
+        longint      aw_edge;
+        longint      w_edge;
+        longint      ar_edge;
+        longint      b_edge;
+        int          edge_count;
+        bit          read_done;
+        bit          write_done;
+
+        model.read(address, old_value, dummy);
+        @(negedge clk);
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = 4'hF;
+        s_axil_araddr = address;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_arvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        aw_edge = -1;
+        w_edge = -1;
+        ar_edge = -1;
+        b_edge = -1;
+        read_done = 1'b0;
+        write_done = 1'b0;
+        edge_count = 0;
+        while (!(read_done && write_done) && edge_count < 100) begin
+            @(posedge lite_clk);
+            edge_count++;
+            if (s_axil_awvalid && s_axil_awready) begin
+                aw_edge = edge_count;
+            end
+            if (s_axil_wvalid && s_axil_wready) begin
+                w_edge = edge_count;
+            end
+            if (s_axil_arvalid && s_axil_arready) begin
+                ar_edge = edge_count;
+            end
+            if (s_axil_bvalid && s_axil_bready) begin
+                b_edge = edge_count;
+                write_response = s_axil_bresp;
+                write_done = 1'b1;
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+                read_data = s_axil_rdata;
+                read_response = s_axil_rresp;
+                read_done = 1'b1;
+            end
+            @(negedge clk);
+            s_axil_awvalid = s_axil_awvalid && aw_edge < 0;
+            s_axil_wvalid = s_axil_wvalid && w_edge < 0;
+            s_axil_arvalid = s_axil_arvalid && ar_edge < 0;
+            s_axil_bready = !write_done;
+            s_axil_rready = !read_done;
+        end
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        if (!(read_done && write_done)) begin
+            fail($sformatf("write and read of %h together did not complete", address));
+            return;
+        end
+        void'(model.write(address, data, 4'hF));
+        model.read(address, new_value, dummy);
+        $display("write and read of %h together: AW at %0d, W at %0d, AR at %0d, B at %0d", address, aw_edge,
+                 w_edge, ar_edge, b_edge);
+        if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+            fail($sformatf("write and read of %h together: responses %b and %b", address, write_response,
+                           read_response));
+        end
+        if (ar_edge <= (aw_edge > w_edge ? aw_edge : w_edge)) begin
+            if (read_data !== old_value) begin
+                fail($sformatf("read of %h taken with its write returned %h, expected the old %h", address,
+                               read_data, old_value));
+            end
+        end else if (ar_edge > b_edge) begin
+            if (read_data !== new_value) begin
+                fail($sformatf("read of %h after its write returned %h, expected %h", address, read_data, new_value));
+            end
+        end else if (read_data !== old_value && read_data !== new_value) begin
+            fail($sformatf("read of %h during its write returned %h", address, read_data));
+        end
+    endtask
+
+    task automatic test_registers();
+        logic [11:0] unlisted [14];
+        logic [11:0] read_only [5];
+        logic [31:0] data;
+        logic [1:0]  response;
+        logic [11:0] address;
+
+        check_all_registers();
+
+        // every slot register, full words and then single bytes
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int offset = 0; offset <= 'h30; offset += 4) begin
+                reg_write(slot_address(slot, offset), random32());
+            end
+        end
+        check_all_registers();
+        for (int i = 0; i < 40; i++) begin
+            reg_write(slot_address(random_below(8), 4 * random_below(13)), random32(), 4'(random_below(16)));
+        end
+        check_all_registers();
+
+        // unlisted addresses and read-only registers
+        unlisted = '{12'h01C, 12'h020, 12'h040, 12'h0FC, 12'h134, 12'h138, 12'h13C, 12'h174,
+                     12'h2F8, 12'h2FC, 12'h300, 12'h504, 12'h800, 12'hFFC};
+        foreach (unlisted[i]) begin
+            reg_check(unlisted[i]);
+            reg_write(unlisted[i], random32());
+        end
+        read_only = '{ADDR_ID, ADDR_STRAY_COUNT, ADDR_ERROR_COUNT, ADDR_WINDOW_COUNT, ADDR_LOOK_PEAK};
+        foreach (read_only[i]) begin
+            reg_write(read_only[i], 32'hFFFF_FFFF);
+        end
+        check_all_registers();
+
+        // each write channel order, with and without strobes
+        for (int order = 0; order < 3; order++) begin
+            address = slot_address(order + 2, 4 * random_below(13));
+            data = random32();
+            lite_write(address, data, 4'b0101, order, response);
+            void'(model.write(address, data, 4'b0101));
+            if (response !== RESP_OKAY) begin
+                fail($sformatf("write order %0d: response %b", order, response));
+            end
+            reg_check(address);
+        end
+
+        // a read and a write of one register in the same cycle
+        write_and_read_together(slot_address(1, 0), 32'h1234_5678);
+        write_and_read_together(slot_address(1, 0), 32'h8765_4321);
+        write_and_read_together(slot_address(6, 'h30), 32'h000F_FFC0);
+        reg_check(slot_address(1, 0));
+
+        // commit flags: ones set, zeros and unstrobed bytes do nothing
+        for (int slot = 0; slot < 8; slot++) begin
+            configure_slot(slot, slot % 4, 640 + 128 * slot, 480);
+        end
+        reg_write(ADDR_COMMIT, 32'h0000_0005);
+        wait_cycles(8);
+        reg_check(ADDR_COMMIT);
+        reg_write(ADDR_COMMIT, 32'h0000_0000);
+        reg_write(ADDR_COMMIT, 32'h0000_00FA, 4'b1110);
+        wait_cycles(8);
+        reg_check(ADDR_COMMIT);
+        reg_write(ADDR_COMMIT, 32'h0000_00F0);
+        wait_cycles(8);
+        reg_check(ADDR_COMMIT);
+
+        // swaps, missed swaps and a degenerate slot through the status bits
+        push_request(0, 3, 3, 1'b1);
+        push_request(1, 3, 3);
+        push_request(2, 5, 4, 1'b1);
+        push_request(4, 6, 2, 1'b1);
+        push_request(6, 1, 1, 1'b1);
+        push_request(7, 2, 1);
+        wait_quiet();
+        check_core_registers();
+        configure_slot(3, 5, 3840, 2160);
+        commit(8'h08);
+        push_request(3, 40, 5, 1'b1);
+        wait_quiet();
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'h0000_0800, 4'b0001);
+        wait_cycles(8);
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'h0000_0800, 4'b0010);
+        wait_cycles(8);
+        check_core_registers();
+        reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1111);
+        wait_cycles(8);
+        check_all_registers();
+    endtask
+
+    // TEST: CORE RESET ALONE IN MID-TRAFFIC
+    task automatic test_core_reset();
+        int     started;
+        longint release_cycle;
+        longint start;
+        logic [31:0] data;
+        logic [1:0]  response;
+
+        out_of_order = 1'b1;
+        rvalid_gap_percent = 8'd30;
+        configure_slot(0, 1);
+        configure_slot(1, 0);
+        configure_slot(2, 2);
+        configure_slot(3, 3);
+        commit(8'h0F);
+
+        // reads outstanding, windows waiting on a low win_ready
+        win_ready_hold_low = 1'b1;
+        for (int block = 0; block < 8; block++) begin
+            push_request(0, 50 + block, 30, block == 0);
+            push_request(1, 50 + block, 30);
+        end
+        start = cycle;
+        while (reads_outstanding < 12 && cycle - start < 5000) begin
+            @(posedge clk);
+        end
+        if (reads_outstanding < 12) begin
+            fail($sformatf("bench setup: only %0d reads outstanding before the reset", reads_outstanding));
+        end
+        $display("core reset with %0d reads outstanding and %0d windows waiting", reads_outstanding, expected.size());
+        core_reset_pulse(10);
+        release_cycle = cycle;
+
+        // request and register read in the first cycle after the reset ends
+        @(posedge clk);
+        @(posedge clk);
+        @(negedge clk);
+        push_request(0, 52, 30, 1'b1);
+        lite_read(ADDR_WINDOW_COUNT, data, response);
+        if (data !== 32'h0 || response !== RESP_OKAY) begin
+            fail($sformatf("WINDOW_COUNT after the core reset reads %h response %b", data, response));
+        end
+        reg_check(ADDR_COMMIT);
+        reg_check(ADDR_STATUS);
+        send_stray_beat();
+        while (requests_accepted == 0 || request_queue.size() > 0 || req_valid) begin
+            @(posedge clk);
+            if (cycle - release_cycle > 64 + 40) begin
+                fail("request after the core reset not taken");
+                break;
+            end
+        end
+        $display("request after the core reset taken %0d cycles after rst_n rose", cycle - release_cycle);
+        win_ready_hold_low = 1'b0;
+        wait_quiet();
+        check_core_registers();
+        check_all_registers();
+
+        // the shadow slots survived, so a commit brings them back
+        commit(8'h0F);
+        for (int block = 0; block < 4; block++) begin
+            push_request(2, 10 + block, 40, block == 0);
+            push_request(3, 10 + block, 40);
+        end
+        push_request(0, 60, 30, 1'b1);
+        push_request(1, 60, 30);
+
+        // second reset while a window streams
+        started = windows_started;
+        while (windows_started < started + 3) begin
+            @(posedge clk);
+        end
+        wait_cycles(100);
+        core_reset_pulse(8);
+        wait_cycles(2);
+        push_request(2, 10, 40);
+        wait_quiet();
+        check_core_registers();
+        commit(8'h0F);
+        for (int block = 0; block < 4; block++) begin
+            push_request(2, 20 + block, 40, block == 0);
+            push_request(3, 20 + block, 40);
+        end
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // TEST: AXI4-LITE RESET ALONE IN MID-TRAFFIC
+    task automatic test_lite_reset();
+        int          started;
+        logic [31:0] data;
+        logic [1:0]  response;
+
+        configure_slot(0, 1);
+        configure_slot(1, 0);
+        configure_slot(2, 2);
+        configure_slot(3, 3);
+        commit(8'h0F);
+        push_request(0, 30, 20, 1'b1);
+        push_request(1, 30, 20);
+        push_request(2, 30, 40, 1'b1);
+        push_request(3, 30, 40);
+        wait_windows();
+        send_stray_beat();
+
+        // new slots committed, no frame start yet
+        configure_slot(0, 3, 3840, 2160, slot_base(0) + 40'h80_0000);
+        configure_slot(1, 2, 3840, 2160, slot_base(1) + 40'h80_0000);
+        commit(8'h03);
+        for (int block = 1; block < 4; block++) begin
+            push_request(0, 30 + block, 20);
+            push_request(1, 30 + block, 20);
+            push_request(2, 30 + block, 40);
+        end
+        started = windows_started;
+        while (windows_started < started + 5) begin
+            @(posedge clk);
+        end
+
+        lite_reset_pulse(6);
+
+        // access in the first cycle after the reset ends
+        repeat (3) @(posedge lite_clk);
+        lite_read(ADDR_COMMIT, data, response);
+        if (data !== 32'h0 || response !== RESP_OKAY) begin
+            fail($sformatf("COMMIT after the AXI4-Lite reset reads %h response %b", data, response));
+        end
+        reg_check(slot_address(0, 'h20));
+        reg_check(ADDR_ID);
+
+        push_request(0, 36, 20, 1'b1);
+        push_request(1, 36, 20);
+        push_request(0, 37, 20);
+        wait_quiet();
+        check_core_registers();
+        check_all_registers();
+
+        configure_slot(0, 3, 3840, 2160, slot_base(0) + 40'h80_0000);
+        configure_slot(1, 2, 3840, 2160, slot_base(1) + 40'h80_0000);
+        commit(8'h03);
+        push_request(0, 38, 20, 1'b1);
+        push_request(1, 38, 20);
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // TEST: PICTURE EDGES, DEGENERATE DENOMINATORS AND SATURATION
+    task automatic test_edges();
+        int sizes [8][2];
+        int sets [8];
+        int last_x;
+        int last_y;
+
+        sets = '{0, 11, 4, 10, 5, 6, 7, 9};
+        sizes = '{'{128, 80}, '{640, 480}, '{3840, 2160}, '{1920, 1080},
+                  '{3840, 2160}, '{3840, 2160}, '{3840, 2160}, '{1280, 720}};
+        for (int slot = 0; slot < 8; slot++) begin
+            configure_slot(slot, sets[slot], sizes[slot][0], sizes[slot][1],
+                           (slot == 5) ? 40'hF0_1234_5FC0 : slot_base(slot));
+        end
+        commit(8'hFF);
+
+        for (int slot = 0; slot < 8; slot++) begin
+            last_x = sizes[slot][0] / 32 - 1;
+            last_y = sizes[slot][1] / 32 - 1;
+            push_request(slot, 0, 0, slot % 2 == 0);
+            push_request(slot, last_x, last_y);
+            if (slot % 2 == 0) begin
+                push_request(slot, last_x, 0);
+            end else begin
+                push_request(slot, 0, last_y);
+            end
+        end
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // TEST: DIRECTED CACHE PROTOCOL CASES
+    task automatic test_protocol();
+        int first_x;
+        int second_x;
+
+        configure_slot(0, 0);
+        configure_slot(1, 0);
+        configure_slot(2, 1);
+        configure_slot(3, 1);
+        configure_slot(4, 2);
+        configure_slot(5, 2);
+        commit(8'h3F);
+
+        // one window leaves its lines, then a long hit run wraps the pin numbers
+        push_request(0, 10, 10, 1'b1);
+        push_request(1, 10, 10);
+        push_request(2, 60, 40, 1'b1);
+        wait_windows();
+        for (int i = 0; i < 33; i++) begin
+            push_request(2, 60, 40);
+            push_request(2, 61, 40);
+        end
+        wait_windows();
+
+        // new windows over the same sets, held back so that their pins pile up
+        win_ready_hold_low = 1'b1;
+        for (int block = 9; block < 13; block++) begin
+            push_request(0, block, 10);
+            push_request(1, block, 10);
+        end
+        wait_cycles(3000);
+        win_ready_hold_low = 1'b0;
+        wait_windows();
+
+        // win_ready low for many windows while their misses go on
+        win_ready_hold_low = 1'b1;
+        for (int block = 0; block < 8; block++) begin
+            push_request(4, 20 + block, 50, block == 0);
+            push_request(5, 20 + block, 50);
+        end
+        wait_cycles(6000);
+        win_ready_hold_low = 1'b0;
+        wait_windows();
+
+        // the first tile of a window shares a set with the last of the one before;
+        // it hits a line left unpinned by an earlier window, or misses beside the new pin
+        for (int i = 0; i < 2; i++) begin
+            find_pair_sharing_set(2, 4 + 8 * i, first_x, second_x);
+            push_request(2, second_x, 4 + 8 * i);
+            wait_windows();
+            wait_cycles(200);
+            win_ready_hold_low = (i % 2 == 1);
+            push_request(2, first_x, 4 + 8 * i);
+            push_request(2, second_x, 4 + 8 * i);
+            wait_cycles(2000);
+            win_ready_hold_low = 1'b0;
+            wait_windows();
+        end
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // Two windows of one row, far enough apart not to overlap, where the last
+    // tile of the first and the first tile of the second share a set.
+    task automatic find_pair_sharing_set(input int slot, input int row, output int first_x, output int second_x);
+        request_t request;
+        window_t  first;
+        window_t  second;
+        first_x = -1;
+        second_x = -1;
+        for (int bx = 10; bx < 60 && first_x < 0; bx++) begin
+            request = '{block_x: 8'(bx), block_y: 8'(row), ref_index: 3'(slot), frame_start: 1'b0};
+            first = place(model.active[slot], request, 0);
+            for (int other = bx + 5; other < bx + 40 && first_x < 0; other++) begin
+                request.block_x = 8'(other);
+                second = place(model.active[slot], request, 0);
+                if (set_index(3'(slot), 9'(last_tile_x(first)), 9'(last_tile_y(first)))
+                    == set_index(3'(slot), 9'(first_tile_x(second)), 9'(first_tile_y(second)))) begin
+                    first_x = bx;
+                    second_x = other;
+                end
+            end
+        end
+        if (first_x < 0) begin
+            fail($sformatf("bench setup: no pair of windows in row %0d shares a set", row));
+            first_x = 10;
+            second_x = 20;
+        end
+    endtask
+
+    // TEST: RANDOM TRAFFIC
+    task automatic test_random();
+        int camera;
+        int length;
+        int block_x [4];
+        int block_y [4];
+
+        out_of_order = 1'b1;
+        interleave = seed[0];
+        win_ready_percent = 80;
+        arready_gap_percent = 8'd10;
+        rvalid_gap_percent = 8'd10;
+        request_gap_percent = 10;
+        lite_stall_percent = 20;
+        error_per_mille = 10'd3;
+
+        for (int slot = 0; slot < 8; slot++) begin
+            configure_slot(slot, random_below(4));
+        end
+        commit(8'hFF);
+        for (int i = 0; i < 4; i++) begin
+            block_x[i] = 10 + random_below(80);
+            block_y[i] = 5 + random_below(50);
+            push_request(2 * i, block_x[i], block_y[i], 1'b1);
+        end
+        for (int run = 0; run < 4; run++) begin
+            camera = random_below(4);
+            length = 1 + random_below(4);
+            for (int block = 0; block < length; block++) begin
+                block_x[camera] = (block_x[camera] + 1) % 110;
+                push_request(2 * camera, block_x[camera], block_y[camera]);
+                push_request(2 * camera + 1, block_x[camera], block_y[camera]);
+            end
+            if (random_below(3) == 0) begin
+                wait_windows();
+                configure_slot(2 * camera, random_below(SET_COUNT), 3840, 2160,
+                               slot_base(2 * camera) + 40'(random_below(16)) * 40'h1_0000);
+                commit(8'(1 << (2 * camera)));
+                push_request(2 * camera, block_x[camera], block_y[camera], 1'b1);
+            end
+        end
+        wait_quiet();
+        check_core_registers();
+    endtask
+
+    // RUN
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+        if (random_state == 0) begin
+            random_state = 32'h1;
+        end
+
+        errors = 0;
+        cycle = 0;
+        cycle_limit = 400000;
+        rst_n = 1'b0;
+        lite_rst_n = 1'b0;
+        req_valid = 1'b0;
+        req_data = '0;
+        win_ready = 1'b0;
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = '0;
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = '0;
+        s_axil_wstrb = '0;
+        s_axil_bready = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = '0;
+        s_axil_rready = 1'b0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = '0;
+        win_ready_percent = 100;
+        win_ready_hold_low = 1'b0;
+        request_gap_percent = 0;
+        lite_stall_percent = 25;
+        arready_gap_percent = 8'd0;
+        rvalid_gap_percent = 8'd0;
+        out_of_order = 1'b0;
+        interleave = 1'b0;
+        error_per_mille = 10'd0;
+        rlast_error_per_mille = 10'd0;
+        stray_per_mille = 10'd0;
+        stray_request = 1'b0;
+        dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
+        core_sync1 = 1'b1;
+        core_sync2 = 1'b1;
+        core_sync3 = 1'b1;
+        core_sync4 = 1'b1;
+        core_armed = 1'b0;
+        core_release_edges = 0;
+        lite_sync1 = 1'b1;
+        lite_sync2 = 1'b1;
+        lite_sync3 = 1'b1;
+        lite_armed = 1'b0;
+        last_win_valid = 1'b0;
+        last_win_ready = 1'b0;
+        last_win_data = '0;
+        last_win_last = 1'b0;
+        last_arvalid = 1'b0;
+        last_arready = 1'b0;
+        last_ar = '0;
+        last_bvalid = 1'b0;
+        last_bready = 1'b0;
+        last_bresp = '0;
+        last_rvalid = 1'b0;
+        last_rready = 1'b0;
+        last_r = '0;
+        beat_index = 0;
+        windows_checked = 0;
+        windows_started = 0;
+        requests_accepted = 0;
+        accepted_since_reset = 0;
+        last_progress = 0;
+        seen_error_beats = 0;
+        seen_stray_beats = 0;
+        total_error_beats = 0;
+        total_stray_beats = 0;
+        presented = '0;
+        for (int camera = 0; camera < 4; camera++) begin
+            last_frame_start[camera] = -1;
+        end
+        model = new();
+
+        for (int i = 0; i < 8 * SET_COUNT + 8; i++) begin
+            homography_words[i] = '0;
+        end
+        $readmemh("tests/cases/swf_homographies.hex", homography_words);
+        if (homography_words[8 * SET_COUNT] !== 32'h5357_F00D) begin
+            fail("parameter sets not read from tests/cases/swf_homographies.hex");
+            finish_run();
+        end
+
+        // both resets for 8 cycles of lite_clk
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        lite_rst_n = 1'b1;
+        repeat (4) @(posedge lite_clk);
+
+        case (test_name)
+            "workload":    test_workload();
+            "cameras":     test_cameras();
+            "dram":        test_dram();
+            "stalls":      test_stalls();
+            "swaps":       test_swaps();
+            "registers":   test_registers();
+            "core_reset":  test_core_reset();
+            "lite_reset":  test_lite_reset();
+            "edges":       test_edges();
+            "protocol":    test_protocol();
+            "random":      test_random();
+            default:       fail($sformatf("unknown test %s", test_name));
+        endcase
+        wait_quiet();
+        finish_run();
+    end
+
+endmodule
