@@ -87,8 +87,8 @@ Block requests
 --------------
 
 A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are
-both high. ``req_ready`` is low in reset and for the 64 cycles after
-``rst_n`` is released, while the tag sets are cleared.
+both high. ``req_ready`` is low in reset and while the tag sets are cleared
+after ``rst_n`` is released, and rises about 67 cycles after the release.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +148,14 @@ The master issues only INCR reads of 16-byte beats (``arsize`` 4,
 ``arburst`` 1) of 4 or 8 beats (``arlen`` 3 or 7), 64-byte aligned, never
 across a 4 KB boundary. At most 16 reads are outstanding, one per ID. Read
 data of different IDs may return in any order and may interleave.
-``m_axi_rready`` is high whenever the core is out of reset.
+``m_axi_rready`` is high whenever the core is out of reset, from the second
+cycle after the reset ends.
 
 - A beat whose ``rresp`` is not OKAY is written into the tile as received; it
   sets ``STATUS.read_error`` and counts in ``ERROR_COUNT``.
 - ``rlast`` must be set on the last beat of each read. A beat on which it is
-  wrong is counted as an error beat in the same way. The read ends after its
-  own number of beats.
+  wrong is counted as an error beat in the same way, and a beat with both
+  faults counts once. The read ends after its own number of beats.
 - A beat whose ID has no read outstanding is dropped, sets
   ``STATUS.stray_beat`` and counts in ``STRAY_COUNT``. This covers responses
   to reads issued before a core reset.
@@ -164,8 +165,9 @@ Registers
 
 The slave accepts one write and one read at a time. AW and W may arrive in
 either order or together, and B follows once both are taken. Byte strobes
-apply to every writable register. An address that is not listed reads 0 and
-returns SLVERR, and a write to it is ignored with SLVERR. A write to a
+apply to every writable register. An address that is not listed, or whose
+bits ``[1:0]`` are not zero, reads 0 and returns SLVERR, and a write to it is
+ignored with SLVERR. A write to a
 read-only register is ignored and returns OKAY. A read and a write of one
 register that complete in the same cycle return the value before the write.
 
@@ -214,7 +216,8 @@ register that complete in the same cycle return the value before the write.
      - RO
      - 0
      - ``[4:0]`` highest number of lookahead records in use at once since
-       the core reset
+       the core reset. A record is in use from its window's first lookup until
+       the sequencer has loaded its last way map row
    * - ``0x100 + 0x40 n + 4 i``
      - ``H<i>`` of slot ``n``
      - RW
@@ -265,8 +268,8 @@ accepted.
 
 Where requests meet on one resource:
 
-- A commit takes effect in the core one or two ``clk`` cycles after its B
-  response. A frame-start request evaluated within two cycles of that may or
+- A commit takes effect in the core at the first ``clk`` edge after the
+  ``lite_clk`` edge that presents its B response. A frame-start request evaluated within two cycles of that may or
   may not see it: the order is free, and the slot is then either copied or
   reported as a missed swap.
 - A shadow write that completes in the cycle of a swap of its slot is not

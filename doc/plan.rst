@@ -96,8 +96,15 @@ zero and saturated:
 - ``xw = sign(nx) min(q, 32767)``, a signed 16-bit pixel position,
 
 and ``yw`` likewise from ``ny``. When ``h6 = h7 = 0`` the division reduces to
-``xw = sign(nx) floor((|nx| + 2^15) / 2^16)``, and the evaluator takes that
-path without dividing. Both paths give the same value.
+``xw = sign(nx) min(floor((|nx| + 2^15) / 2^16), 32767)``, and the evaluator
+takes that path without dividing. Both paths give the same value.
+
+The evaluator shares one multiplier between the six products, accumulating
+4-bit digits in carry-save form, and gives every 46-bit add a cycle of its
+own. The divider is a restoring one that produces one quotient bit every two
+cycles, with the saturation check as its first step. A request takes at most 86 cycles from its handshake to the
+placed window (56 when the first step saturates, 24 on the affine path), and
+the next request is evaluated while the predictor walks the previous window.
 
 Window placement
 ----------------
@@ -176,13 +183,25 @@ windows, and a retired line is scrubbed within 64 cycles, long before its
 number can come round again. When the scrubber's clear and a new pin meet on
 one line in one cycle, the pin wins.
 
+No interlock holds the walker until a scrub pass has followed the retire of
+the previous holder of a sequence number, because the timing rules it out: a
+number returns only after 64 windows have opened, at least 38 of them after
+the old holder retired, and each takes at least 170 cycles of walking against
+a 64-cycle scrub pass. The message model abstracts time, so it carries that
+interlock as an explicit guard, and removing the guard gives the deadlock of
+DR-3.
+
 Victim choice
 ^^^^^^^^^^^^^
 
 Among the unpinned ways of the set, an invalid way is taken first (lowest
 number), otherwise the first unpinned way at or after a 3-bit round-robin
 pointer that advances by one at every allocation. When every way is pinned
-the walker stalls until the scrubber frees one.
+the walker stalls until the scrubber frees one. A stalled P1 reads its set
+again at every edge, with the scrubber's clears of that cycle folded into its
+pin mask, because a held first read would let a later pin go unseen (the tag
+pipeline model finds a pinned victim otherwise). The protocol itself leaves the
+victim policy free: any unpinned way is safe.
 
 Fills and the done count
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -215,8 +234,24 @@ bypasses, both of tag and pin: from the write in P2, and from the write that
 landed at the edge that started P1's read. The walker stalls, and only then,
 when every way of the set is pinned, when the refill queue is full, when the
 lookahead queue has no free record, and while the frame-start sweep holds the
-tag port. No set ever holds two valid ways with the same tag; the bench checks
-this as an assertion.
+tag port. No set ever holds two valid ways with the same tag, and an
+assertion in ``swf_pred`` checks this on the set as P2 writes it.
+
+The pin flags of the set are read from flops in P0 and registered with the tag
+read, so both bypasses carry pins as well as tags. A window is taken from the
+evaluator only after the previous window's last lookup has left P2, and its
+setup (``ty0`` times the pitch, 9 shift-and-add steps, overlapping the sweep)
+takes about 12 cycles. Within one window two lookups one or two places apart
+never share a set under the mapping above, so in normal operation the
+bypasses act only between the frame-start sweep and the first lookups of the
+window behind it. They are kept, because the sweep and the tag clear after
+reset use the same pipeline.
+
+The refill request is built in P2. Two misses in consecutive P2 cycles pair
+into one read when they are ``(tx, ty)`` and ``(tx + 1, ty)`` of one reference
+and address bits ``[11:6]`` of the first are not all ones. The request queue
+in the refill engine holds 4 reads, and a miss in P2 holds the pipeline only
+while the pending request has not been taken.
 
 Refill reads
 ^^^^^^^^^^^^
@@ -234,8 +269,12 @@ and row ``2k + 1`` in bits ``[127:64]``. A read is issued only with a free ID
 ``u_refill/u_rbuf0`` (even rows) and ``u_refill/u_rbuf1`` (odd rows) at
 address ``{slot, k}``. The two buffers drain independently into their
 parity's banks, one row a cycle each, in any cycle in which the sequencer does
-not read that bank. Reads always win. A fill is done when all eight rows are
-in the banks.
+not read that bank. Reads always win. Each parity drains in fill order, and a
+row that the bank did not accept is read from the buffer again. A fill is done
+when all eight rows are in the banks, and the done count follows one cycle
+after the second parity finishes. An ID counts as outstanding from its address
+handshake. Fill numbers and tile slots are taken when a request loads into the
+AR register.
 
 The design assumes a DRAM round trip of 250 ns (275 cycles) from the address
 handshake to the first data beat. At about 44 new tiles a window, 2 KB in
@@ -275,6 +314,21 @@ inside the 6 that the search engine's schedule allows. The sequencer issues a
 beat only when the skid buffer has room for every beat in flight, so
 ``win_ready`` can fall in any cycle without losing data. Windows follow each
 other with no idle beat, so a hit stream gives exactly 320 cycles a window.
+
+- The sequencer releases the head record when it loads the record's last way
+  map row, and fetches the next head's first row and checks its fill count
+  while the current window ends, at least 4 beats ahead.
+- ``retire`` is a registered pulse one cycle after the read of beat 319 is
+  issued.
+- The skid buffer holds 6 beats, and the credit loop back to the sequencer is
+  7 cycles long with a registered credit return, so nothing from ``win_ready``
+  reaches the bank reads or the drain arbitration.
+- The output register loads when ``win_ready`` is high, ``win_valid`` low or
+  the reset asserted, through one clock gate, and every beat that arrives is
+  written to a free skid entry whether it is kept or not, so the skid enables
+  never see ``win_ready``.
+- Each parity has one write data register shared by its 8 banks. The enable,
+  write and address registers are per bank and drive the macro pins directly.
 
 Clocks, resets and modes
 ------------------------
