@@ -59,7 +59,7 @@ are named by their ``+test=`` argument (see the testbench note).
      - A second bypass from the write that landed at the edge that started
        P1. The sweep runs through the same pipeline.
      - Murphi tag-pipeline model; RTL assertion on duplicate tags;
-       ``frames`` (frame start right after a miss)
+       ``swaps`` (frame start right after a miss)
    * - DR-6
      - After ``rst_n`` with 16 reads outstanding, the first new miss reuses
        ID 0 and the old read's beats fill the new tile.
@@ -67,7 +67,7 @@ are named by their ``+test=`` argument (see the testbench note).
      - ``rst_n`` is the NoC port's ARESETn, and the integration notes require
        the port to drop earlier responses. Stray beats are dropped and
        counted.
-     - ``reset_core`` (memory model resets with ``rst_n``, stray beat after
+     - ``core_reset`` (memory model resets with ``rst_n``, stray beat after
        release)
    * - DR-7
      - With ``win_ready`` low the output stage's clock gate is closed, so a
@@ -75,14 +75,14 @@ are named by their ``+test=`` argument (see the testbench note).
        beat after release.
      - serious
      - Every clock gate's enable includes its domain's reset.
-     - ``reset_core`` (``rst_n`` with ``win_ready`` low)
+     - ``core_reset`` (``rst_n`` with ``win_ready`` low)
    * - DR-8
      - A frame start while ``lite_rst_n`` is low copies cleared slots and
        reads DRAM address 0 for a whole frame.
      - serious
      - ``lite_rst_n`` clears the committed flags. A frame start with nothing
        committed keeps the active copy and sets a missed-swap bit.
-     - ``reset_lite``
+     - ``lite_reset``
    * - DR-9
      - A ready input seen only through a register loses a beat, repeats one,
        or halves the rate.
@@ -135,14 +135,14 @@ are named by their ``+test=`` argument (see the testbench note).
      - serious
      - Each reset port drives only a synchronizer, so assertion and release
        are both synchronous.
-     - sign-off crossings (reset scheme); ``reset_core``, ``reset_lite``
+     - sign-off crossings (reset scheme); ``core_reset``, ``lite_reset``
    * - DR-16
      - Picture geometry held live in the register file changes under a
        running frame when ``lite_rst_n`` pulses or firmware writes it.
      - serious
      - Width, height and pitch are part of each slot, swapped at frame start
        with the homography and base.
-     - ``reset_lite``; ``frames``
+     - ``lite_reset``; ``swaps``
    * - DR-17
      - A scheduler that rotates cameras block by block leaves nothing to
        reuse, and each window reads 187 tiles.

@@ -135,7 +135,9 @@ module swf_align (
     // OUTPUT REGISTER
     // win_ready reaches the clock gate enable through one gate and nothing
     // else, because it arrives late from the port. The reset term opens the
-    // gate so that a reset with win_ready low still clears win_valid.
+    // gate so that a reset with win_ready low still clears win_valid. The last
+    // flag is qualified with its valid, because the rotate stage has no reset
+    // and win_last must not be unknown between windows.
     reg         output_valid;
     reg [255:0] output_data;
     reg         output_last;
@@ -155,7 +157,7 @@ module swf_align (
             output_last <= 1'b0;
         end else begin
             output_valid <= ~skid_empty | rotate_valid;
-            output_last <= skid_empty ? rotate_last : skid_head[256];
+            output_last <= skid_empty ? rotate_last & rotate_valid : skid_head[256];
         end
         output_data <= skid_empty ? shifted_data : skid_head[255:0];
     end
