@@ -5,6 +5,8 @@ CHECKS_DIR := build/checks
 CHECKS_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 MACRO_MODELS := $(CHECKS_PLATFORM)/verilog/fakeram_256x64.v macros/fakeregfile_64x64.v \
                 macros/fakeregfile_128x64.v
+KIT_CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v \
+                   tb/models/AO22x1_ASAP7_75t_L.v
 SCAN_NETLIST ?= $(firstword $(wildcard build/swf/final/swf_top.v) build/swf/place/swf_top.v)
 TARGETS_DEF ?= $(firstword $(wildcard build/swf/final/swf_top.def) build/swf/place/swf_top.def)
 
@@ -30,7 +32,7 @@ check-scan-shift:
 # FOUR-STATE RESET
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)/four_state
-	@$(call simulate,four_state_tb,$(RTL) $(MACRO_MODELS) checks/four_state.sv) \
+	@$(call simulate,four_state_tb,$(RTL) $(MACRO_MODELS) $(KIT_CELL_MODELS) checks/four_state.sv) \
 	    > $(CHECKS_DIR)/four_state/simulation.log 2>&1; \
 	    $(call print_log,$(CHECKS_DIR)/four_state/simulation.log,^four state PASS)
 

@@ -293,23 +293,3 @@ module four_state_tb;
     end
 
 endmodule
-
-// Behavioural model of the clock gate that the RTL instantiates.
-module ICGx1_ASAP7_75t_L (
-    input  wire CLK,
-    input  wire ENA,
-    input  wire SE,
-    output wire GCLK
-);
-
-    reg enable_latched;
-
-    always @(CLK or ENA or SE) begin
-        if (!CLK) begin
-            enable_latched = ENA | SE;
-        end
-    end
-
-    assign GCLK = CLK & enable_latched;
-
-endmodule

@@ -17,6 +17,22 @@ module swf_reset_sync (
     );
 
     // SCAN BYPASS
-    assign rst_n_out = scan_mode ? rst_n_in : synced_rst_n;
+    // The bypass is built from kit cells, so that synthesis cannot fold the
+    // raw reset into the reset logic behind it. With scan_mode at 0 the raw
+    // reset then stops at this gate, and reaches only the synchronizer.
+    wire functional_mode;
+
+    INVx1_ASAP7_75t_L u_mode (
+        .A (scan_mode),
+        .Y (functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (scan_mode),
+        .A2 (rst_n_in),
+        .B1 (functional_mode),
+        .B2 (synced_rst_n),
+        .Y  (rst_n_out)
+    );
 
 endmodule

@@ -1,0 +1,92 @@
+include tools/tools.mk
+include checks/checks.mk
+
+BUILD := build/swf
+RTL := rtl/swf_top.v rtl/swf_regs.v rtl/swf_hset.v rtl/swf_xform.v rtl/swf_pred.v \
+       rtl/swf_look.v rtl/swf_refill.v rtl/swf_seq.v rtl/swf_banks.v rtl/swf_align.v \
+       rtl/swf_sram_256x64.v rtl/swf_rf_64x64.v rtl/swf_rf_128x64.v rtl/swf_clock_gate.v \
+       rtl/swf_sync.v rtl/swf_reset_sync.v
+SDC := constraints/swf_func.sdc constraints/swf_ports.sdc
+BENCH := tb/swf_tb.sv tb/swf_ref_model.sv tb/swf_dram_model.sv
+SIM_MODELS := macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v tb/models/fakeram_256x64.v \
+              tb/models/ICGx1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
+TESTS := workload cameras dram stalls swaps registers core_reset lite_reset edges protocol random
+
+# A stage runs again when the content of its inputs changes, not their dates, because a
+# fresh checkout gives every file a new date while build/ is kept.
+define content_stamp
+	@mkdir -p $(@D)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place picture check-floorplan early equivalence sim model \
+        ci signoff clean FORCE
+
+all: place
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/synth/swf_top.v: $(BUILD)/synth/inputs.sha
+	$(call synthesize,$(BUILD)/synth,constraints/swf_func.sdc,$(RTL))
+
+synth: $(BUILD)/synth/swf_top.v
+
+# FLOORPLAN AND PLACEMENT
+$(BUILD)/floorplan/inputs.sha: flow/settings.tcl flow/floorplan.tcl flow/scan.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/floorplan/swf_top.odb: $(BUILD)/synth/swf_top.v $(BUILD)/floorplan/inputs.sha
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+
+$(BUILD)/pdn/inputs.sha: flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/pdn/swf_top.odb: $(BUILD)/floorplan/swf_top.odb $(BUILD)/pdn/inputs.sha
+	$(call run_layout,flow/pdn.tcl,$(BUILD)/pdn.log)
+
+$(BUILD)/place/inputs.sha: flow/place.tcl $(SDC) FORCE
+	$(content_stamp)
+
+$(BUILD)/place/swf_top.def: $(BUILD)/pdn/swf_top.odb $(BUILD)/place/inputs.sha
+	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
+
+floorplan: $(BUILD)/floorplan/swf_top.odb
+place: $(BUILD)/place/swf_top.def
+
+picture: $(BUILD)/place/swf_top.def
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+check-floorplan: $(BUILD)/place/swf_top.def
+	openroad -no_splash -exit flow/check_floorplan.tcl
+
+# CHECKS ON THE PLACED DESIGN
+early: $(BUILD)/place/swf_top.def
+	signoff run signoff/swf.toml --early $(BUILD)/place/swf_top.def
+
+equivalence: $(BUILD)/place/swf_top.def
+	$(call check_equivalence,$(BUILD)/place/swf_top.def,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
+
+# SIMULATION
+sim:
+	@for test in $(TESTS); do \
+	    $(call simulate,swf_tb,$(RTL) $(SIM_MODELS) $(BENCH),+test=$$test +seed=1) || exit 1; \
+	done
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run signoff/swf.toml --only lock,design,bench,mutants
+	$(MAKE) place check-floorplan early equivalence
+
+# SIGN-OFF
+signoff: place
+	signoff run signoff/swf.toml
+
+clean:
+	rm -rf $(BUILD)

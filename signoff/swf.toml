@@ -1,0 +1,144 @@
+include = "signoff/swf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/swf/synth/swf_top.v"
+def = "build/swf/final/swf_top.def"
+gds = "build/swf/final/swf_top.gds"
+
+# POWER
+# Each rail's bumps sit on a 50 um grid on its own M9 straps, the two grids half a pitch apart,
+# and a bump feeds its strap at five points under its pad. Bumps whose pad would reach past the
+# die are left out.
+[power]
+sources.VDD = [
+    ["M9", 32.16, 4.35], ["M9", 32.16, 8.35], ["M9", 32.16, 12.35], ["M9", 32.16, 16.35], ["M9", 32.16, 20.35],
+    ["M9", 32.16, 54.35], ["M9", 32.16, 58.35], ["M9", 32.16, 62.35], ["M9", 32.16, 66.35], ["M9", 32.16, 70.35],
+    ["M9", 32.16, 104.35], ["M9", 32.16, 108.35], ["M9", 32.16, 112.35], ["M9", 32.16, 116.35], ["M9", 32.16, 120.35],
+    ["M9", 82.16, 4.35], ["M9", 82.16, 8.35], ["M9", 82.16, 12.35], ["M9", 82.16, 16.35], ["M9", 82.16, 20.35],
+    ["M9", 82.16, 54.35], ["M9", 82.16, 58.35], ["M9", 82.16, 62.35], ["M9", 82.16, 66.35], ["M9", 82.16, 70.35],
+    ["M9", 82.16, 104.35], ["M9", 82.16, 108.35], ["M9", 82.16, 112.35], ["M9", 82.16, 116.35], ["M9", 82.16, 120.35],
+    ["M9", 132.16, 4.35], ["M9", 132.16, 8.35], ["M9", 132.16, 12.35], ["M9", 132.16, 16.35], ["M9", 132.16, 20.35],
+    ["M9", 132.16, 54.35], ["M9", 132.16, 58.35], ["M9", 132.16, 62.35], ["M9", 132.16, 66.35], ["M9", 132.16, 70.35],
+    ["M9", 132.16, 104.35], ["M9", 132.16, 108.35], ["M9", 132.16, 112.35], ["M9", 132.16, 116.35], ["M9", 132.16, 120.35],
+    ["M9", 182.16, 4.35], ["M9", 182.16, 8.35], ["M9", 182.16, 12.35], ["M9", 182.16, 16.35], ["M9", 182.16, 20.35],
+    ["M9", 182.16, 54.35], ["M9", 182.16, 58.35], ["M9", 182.16, 62.35], ["M9", 182.16, 66.35], ["M9", 182.16, 70.35],
+    ["M9", 182.16, 104.35], ["M9", 182.16, 108.35], ["M9", 182.16, 112.35], ["M9", 182.16, 116.35], ["M9", 182.16, 120.35],
+    ["M9", 232.16, 4.35], ["M9", 232.16, 8.35], ["M9", 232.16, 12.35], ["M9", 232.16, 16.35], ["M9", 232.16, 20.35],
+    ["M9", 232.16, 54.35], ["M9", 232.16, 58.35], ["M9", 232.16, 62.35], ["M9", 232.16, 66.35], ["M9", 232.16, 70.35],
+    ["M9", 232.16, 104.35], ["M9", 232.16, 108.35], ["M9", 232.16, 112.35], ["M9", 232.16, 116.35], ["M9", 232.16, 120.35],
+]
+sources.VSS = [
+    ["M9", 7.16, 29.35], ["M9", 7.16, 33.35], ["M9", 7.16, 37.35], ["M9", 7.16, 41.35], ["M9", 7.16, 45.35],
+    ["M9", 7.16, 79.35], ["M9", 7.16, 83.35], ["M9", 7.16, 87.35], ["M9", 7.16, 91.35], ["M9", 7.16, 95.35],
+    ["M9", 7.16, 129.35], ["M9", 7.16, 133.35], ["M9", 7.16, 137.35], ["M9", 7.16, 141.35], ["M9", 7.16, 145.35],
+    ["M9", 57.16, 29.35], ["M9", 57.16, 33.35], ["M9", 57.16, 37.35], ["M9", 57.16, 41.35], ["M9", 57.16, 45.35],
+    ["M9", 57.16, 79.35], ["M9", 57.16, 83.35], ["M9", 57.16, 87.35], ["M9", 57.16, 91.35], ["M9", 57.16, 95.35],
+    ["M9", 57.16, 129.35], ["M9", 57.16, 133.35], ["M9", 57.16, 137.35], ["M9", 57.16, 141.35], ["M9", 57.16, 145.35],
+    ["M9", 107.16, 29.35], ["M9", 107.16, 33.35], ["M9", 107.16, 37.35], ["M9", 107.16, 41.35], ["M9", 107.16, 45.35],
+    ["M9", 107.16, 79.35], ["M9", 107.16, 83.35], ["M9", 107.16, 87.35], ["M9", 107.16, 91.35], ["M9", 107.16, 95.35],
+    ["M9", 107.16, 129.35], ["M9", 107.16, 133.35], ["M9", 107.16, 137.35], ["M9", 107.16, 141.35], ["M9", 107.16, 145.35],
+    ["M9", 157.16, 29.35], ["M9", 157.16, 33.35], ["M9", 157.16, 37.35], ["M9", 157.16, 41.35], ["M9", 157.16, 45.35],
+    ["M9", 157.16, 79.35], ["M9", 157.16, 83.35], ["M9", 157.16, 87.35], ["M9", 157.16, 91.35], ["M9", 157.16, 95.35],
+    ["M9", 157.16, 129.35], ["M9", 157.16, 133.35], ["M9", 157.16, 137.35], ["M9", 157.16, 141.35], ["M9", 157.16, 145.35],
+    ["M9", 207.16, 29.35], ["M9", 207.16, 33.35], ["M9", 207.16, 37.35], ["M9", 207.16, 41.35], ["M9", 207.16, 45.35],
+    ["M9", 207.16, 79.35], ["M9", 207.16, 83.35], ["M9", 207.16, 87.35], ["M9", 207.16, 91.35], ["M9", 207.16, 95.35],
+    ["M9", 207.16, 129.35], ["M9", 207.16, 133.35], ["M9", 207.16, 137.35], ["M9", 207.16, 141.35], ["M9", 207.16, 145.35],
+]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/swf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swf_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# PORTS THE SPECIFICATION LEAVES TO THE PROJECT
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and reaches only the first stage of a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes both reset ports around their synchronizers to the flops, and the tester holds them still while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# FAULTS OF THE PROJECT'S OWN CHECKS
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh checks/scan_shift.tcl cut 5 build/swf/place/swf_top.v build/swf/final/swf_top.v"
+command = "make check-scan-shift"
+says = "broken"
+needs = ["build/swf/place/swf_top.v"]
+
+[[fault]]
+name = "write_response_without_reset"
+build = "sed -i '/s_axil_bvalid <= 1.b0;/d' rtl/swf_regs.v"
+command = "make check-four-state"
+says = "s_axil_bvalid unknown"
+
+[[fault]]
+name = "signal_wire_on_m8"
+build = "awk '/^NETS /{nets = 1} nets && !moved && sub(/ROUTED M[1-7] /, \"ROUTED M8 \") {moved = 1} {print}' build/swf/final/swf_top.def > build/swf/final/moved.def && mv build/swf/final/moved.def build/swf/final/swf_top.def"
+command = "make check-targets"
+says = "signal wiring above M7"
+needs = ["build/swf/final/swf_top.def"]
