@@ -248,6 +248,8 @@ module swf_tb;
     // RESET TRACKING
     // Mirrors of the two-flop synchronizers: a domain's outputs show the reset
     // from the third edge after its port falls until the second after it rises.
+    // With scan_mode high the synchronizers are bypassed and every count drops
+    // by two. scan_mode only changes while both resets are high.
     logic core_sync1;
     logic core_sync2;
     logic core_sync3;
@@ -258,13 +260,16 @@ module swf_tb;
     logic lite_sync2;
     logic lite_sync3;
     logic lite_armed;
+    wire  core_live = scan_mode ? core_sync1 : core_sync3;
+    wire  core_live_before = scan_mode ? core_sync2 : core_sync4;
+    wire  lite_live = scan_mode ? lite_sync1 : lite_sync3;
 
     always @(posedge clk) begin
         core_sync1 <= rst_n;
         core_sync2 <= core_sync1;
         core_sync3 <= core_sync2;
         core_sync4 <= core_sync3;
-        if (!core_sync3) begin
+        if (!core_live) begin
             core_armed <= 1'b1;
         end
         if (!rst_n) begin
@@ -278,7 +283,7 @@ module swf_tb;
         lite_sync1 <= lite_rst_n;
         lite_sync2 <= lite_sync1;
         lite_sync3 <= lite_sync2;
-        if (!lite_sync3) begin
+        if (!lite_live) begin
             lite_armed <= 1'b1;
         end
     end
@@ -299,12 +304,64 @@ module swf_tb;
     int unsigned seen_error_beats;
     int unsigned seen_stray_beats;
 
+    // CACHE LINES
+    // Where the victim rule puts each line while every miss still finds an
+    // invalid way. Only stimulus is chosen from this, nothing is checked.
+    logic [15:0] cache_line [64][8];   // {valid, tag}
+    bit          cache_known;
+
+    function automatic void clear_cache_lines();
+        for (int set = 0; set < 64; set++) begin
+            for (int way = 0; way < 8; way++) begin
+                cache_line[set][way] = '0;
+            end
+        end
+        cache_known = 1'b1;
+    endfunction
+
+    function automatic void place_lines(window_t window, bit frame_start);
+        logic [14:0] tag;
+        int          set;
+        int          found;
+        if (frame_start) begin
+            for (set = 0; set < 64; set++) begin
+                for (int way = 0; way < 8; way++) begin
+                    if (cache_line[set][way][14:13] == window.ref_index[2:1]) begin
+                        cache_line[set][way][15] = 1'b0;
+                    end
+                end
+            end
+        end
+        for (int ty = first_tile_y(window); ty <= last_tile_y(window); ty++) begin
+            for (int tx = first_tile_x(window); tx <= last_tile_x(window); tx++) begin
+                set = int'(set_index(window.ref_index, 9'(tx), 9'(ty)));
+                tag = tile_tag(window.ref_index, 9'(tx), 9'(ty));
+                found = -1;
+                for (int way = 0; way < 8; way++) begin
+                    if (found < 0 && cache_line[set][way] == {1'b1, tag}) begin
+                        found = way;
+                    end
+                end
+                for (int way = 0; way < 8; way++) begin
+                    if (found < 0 && !cache_line[set][way][15]) begin
+                        found = way;
+                        cache_line[set][way] = {1'b1, tag};
+                    end
+                end
+                if (found < 0) begin
+                    cache_known = 1'b0;
+                end
+            end
+        end
+    endfunction
+
     // REQUEST DRIVER
     always @(posedge clk) begin
         window_t window;
         logic [31:0] reserved;
-        if (req_valid && req_ready && core_armed && core_sync3) begin
+        if (req_valid && req_ready && core_armed && core_live) begin
             window = model.accept(presented);
+            place_lines(window, presented.frame_start);
             expected.push_back(window);
             requests_accepted++;
             accepted_since_reset++;
@@ -336,7 +393,7 @@ module swf_tb;
     // SCOREBOARD
     always @(posedge clk) begin
         logic [255:0] expected_data;
-        if (win_valid && win_ready && core_armed && core_sync3) begin
+        if (win_valid && win_ready && core_armed && core_live) begin
             last_progress = cycle;
             if (expected.size() == 0) begin
                 fail("window beat with no request outstanding");
@@ -406,16 +463,17 @@ module swf_tb;
 
     always @(posedge clk) begin
         if (core_armed) begin
-            if (!core_sync3) begin
+            if (!core_live) begin
                 if (req_ready !== 1'b0 || win_valid !== 1'b0 || m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0) begin
                     fail($sformatf("core port active in reset: req_ready %b win_valid %b arvalid %b rready %b",
                                    req_ready, win_valid, m_axi_arvalid, m_axi_rready));
                 end
             end else begin
-                if (!core_sync4 && win_valid !== 1'b0) begin
+                if (!core_live_before && win_valid !== 1'b0) begin
                     fail("win_valid high in the first cycle after the core reset");
                 end
-                if (core_release_edges < 64 && req_ready !== 1'b0) begin
+                // Until the falling port reaches the flops req_ready may still be high.
+                if (rst_n && core_release_edges < 64 && req_ready !== 1'b0) begin
                     fail($sformatf("req_ready high %0d cycles after rst_n rose", core_release_edges));
                 end
                 if (m_axi_rready !== 1'b1) begin
@@ -424,12 +482,12 @@ module swf_tb;
                 if (^{req_ready, win_valid, m_axi_arvalid} === 1'bx) begin
                     fail("unknown value on a core valid or ready output");
                 end
-                if (core_sync4 && last_win_valid && !last_win_ready) begin
+                if (core_live_before && last_win_valid && !last_win_ready) begin
                     if (win_valid !== 1'b1 || win_data !== last_win_data || win_last !== last_win_last) begin
                         fail("window beat changed while win_ready was low");
                     end
                 end
-                if (core_sync4 && last_arvalid && !last_arready) begin
+                if (core_live_before && last_arvalid && !last_arready) begin
                     if (m_axi_arvalid !== 1'b1
                         || {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst} !== last_ar) begin
                         fail("read address changed while m_axi_arready was low");
@@ -448,7 +506,7 @@ module swf_tb;
 
     always @(posedge lite_clk) begin
         if (lite_armed) begin
-            if (!lite_sync3) begin
+            if (!lite_live) begin
                 if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
                     fail("AXI4-Lite slave output active in reset");
                 end
@@ -464,10 +522,10 @@ module swf_tb;
                 end
             end
         end
-        last_bvalid <= s_axil_bvalid && lite_sync3;
+        last_bvalid <= s_axil_bvalid && lite_live;
         last_bready <= s_axil_bready;
         last_bresp <= s_axil_bresp;
-        last_rvalid <= s_axil_rvalid && lite_sync3;
+        last_rvalid <= s_axil_rvalid && lite_live;
         last_rready <= s_axil_rready;
         last_r <= {s_axil_rdata, s_axil_rresp};
     end
@@ -668,6 +726,22 @@ module swf_tb;
         return slot;
     endfunction
 
+    // Identity with a shift in pixels. A shift of (-16, -40) puts the window
+    // of block (bx, by) at px = 32 bx, py = 32 by, on the tile grid.
+    function automatic slot_t shift_slot(logic [39:0] base, int shift_x, int shift_y);
+        slot_t slot;
+        slot.h = '0;
+        slot.h[0] = 32'h0001_0000;
+        slot.h[4] = 32'h0001_0000;
+        slot.h[2] = 32'(shift_x * 65536);
+        slot.h[5] = 32'(shift_y * 65536);
+        slot.base = base[39:6];
+        slot.width = 9'(3840 / 8);
+        slot.height = 9'(2160 / 8);
+        slot.pitch = 14'((3840 + 128) / 8);
+        return slot;
+    endfunction
+
     // The bases sit 64-byte aligned but off the 4 KB grid, so that pairs of
     // tiles meet 4 KB boundaries at varying places.
     function automatic logic [39:0] slot_base(int slot);
@@ -788,6 +862,7 @@ module swf_tb;
         beat_index = 0;
         accepted_since_reset = 0;
         model.core_reset();
+        clear_cache_lines();
         for (int camera = 0; camera < 4; camera++) begin
             last_frame_start[camera] = -1;
         end
@@ -1233,6 +1308,7 @@ module swf_tb;
 
     task automatic test_registers();
         logic [11:0] unlisted [14];
+        logic [11:0] misaligned [8];
         logic [11:0] read_only [5];
         logic [31:0] data;
         logic [1:0]  response;
@@ -1276,6 +1352,28 @@ module swf_tb;
             end
             reg_check(address);
         end
+
+        // every byte lane of every slot register alone
+        // Each write inverts the whole word, so a lane that takes data without
+        // its strobe shows up in the read that follows.
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int offset = 0; offset <= 'h30; offset += 4) begin
+                address = slot_address(slot, offset);
+                for (int lane = 0; lane < 4; lane++) begin
+                    model.read(address, data, response);
+                    reg_write(address, ~data, 4'(1 << lane));
+                    reg_check(address);
+                end
+            end
+        end
+
+        // addresses with bits [1:0] set, next to listed registers
+        misaligned = '{12'h001, 12'h006, 12'h00B, 12'h015, 12'h103, 12'h1A2, 12'h261, 12'h2F2};
+        foreach (misaligned[i]) begin
+            reg_check(misaligned[i]);
+            reg_write(misaligned[i], 32'hFFFF_FFFF);
+        end
+        check_all_registers();
 
         // a read and a write of one register in the same cycle
         write_and_read_together(slot_address(1, 0), 32'h1234_5678);
@@ -1406,6 +1504,105 @@ module swf_tb;
             push_request(2, 20 + block, 40, block == 0);
             push_request(3, 20 + block, 40);
         end
+        wait_quiet();
+        check_core_registers();
+
+        scan_mode_resets();
+    endtask
+
+    // RESETS WITH THE SYNCHRONIZERS BYPASSED
+    // scan_mode high and scan_en low: the block works as usual, and each
+    // reset port reaches its domain without the two synchronizer stages.
+    task automatic scan_mode_resets();
+        longint start;
+
+        @(negedge clk);
+        scan_mode = 1'b1;
+        wait_cycles(4);
+        commit(8'h03);
+        push_request(0, 70, 30, 1'b1);
+        push_request(1, 70, 30);
+        wait_quiet();
+        check_core_registers();
+
+        // read data waiting on a low rready when lite_rst_n falls
+        @(negedge clk);
+        s_axil_araddr = ADDR_ID;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b0;
+        start = cycle;
+        forever begin
+            @(posedge lite_clk);
+            if (s_axil_arvalid && s_axil_arready || cycle - start > 200) begin
+                break;
+            end
+        end
+        @(negedge clk);
+        s_axil_arvalid = 1'b0;
+        while (s_axil_rvalid !== 1'b1 && cycle - start < 200) begin
+            @(negedge clk);
+        end
+        if (s_axil_rvalid !== 1'b1) begin
+            fail("bench setup: no read data waiting before the AXI4-Lite reset in scan mode");
+        end
+        fork
+            lite_reset_pulse(4);
+            begin
+                wait (lite_rst_n === 1'b0);
+                @(posedge lite_clk);
+                @(negedge clk);
+                if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
+                    fail("AXI4-Lite slave active in the cycle after lite_rst_n fell in scan mode");
+                end
+            end
+        join
+        repeat (2) @(posedge lite_clk);
+        check_all_registers();
+
+        // a window waiting on a low win_ready when rst_n falls
+        configure_slot(0, 1);
+        configure_slot(1, 0);
+        commit(8'h03);
+        win_ready_hold_low = 1'b1;
+        push_request(0, 71, 30, 1'b1);
+        push_request(1, 71, 30);
+        start = cycle;
+        while (win_valid !== 1'b1 && cycle - start < 20000) begin
+            @(negedge clk);
+        end
+        if (win_valid !== 1'b1) begin
+            fail("bench setup: no window waiting before the core reset in scan mode");
+        end
+        fork
+            core_reset_pulse(8);
+            begin
+                wait (rst_n === 1'b0);
+                @(posedge clk);
+                @(negedge clk);
+                if ({req_ready, win_valid, m_axi_arvalid, m_axi_rready} !== 4'b0) begin
+                    fail("core port active in the cycle after rst_n fell in scan mode");
+                end
+            end
+        join
+        win_ready_hold_low = 1'b0;
+        commit(8'h03);
+        push_request(0, 72, 30, 1'b1);
+        push_request(1, 72, 30);
+        wait_quiet();
+        check_core_registers();
+        check_all_registers();
+
+        // back to functional mode through both resets
+        @(negedge clk);
+        scan_mode = 1'b0;
+        wait_cycles(4);
+        lite_reset_pulse(4);
+        core_reset_pulse(8);
+        repeat (4) @(posedge lite_clk);
+        check_all_registers();
+        configure_slot(0, 1);
+        commit(8'h01);
+        push_request(0, 73, 30, 1'b1);
         wait_quiet();
         check_core_registers();
     endtask
@@ -1590,6 +1787,167 @@ module swf_tb;
         end
     endtask
 
+    // TEST: EVERY LINE OF THE CACHE IN USE
+    // On the tile grid a window covers 16 x 10 tiles. Three windows of one
+    // column stacked one block apart (18 tile rows) put 4 or 5 lines in every
+    // set, and two stacked windows (14 rows) 3 or 4. With the two patterns
+    // offset by two set rows every set holds exactly 8 lines.
+    function automatic void full_group(input int first_slot, input int first_x, input int first_y,
+                                       input int second_slot, input int second_x, input int second_y,
+                                       output request_t group [5]);
+        for (int i = 0; i < 3; i++) begin
+            group[i] = '{block_x: 8'(first_x), block_y: 8'(first_y + i), ref_index: 3'(first_slot),
+                         frame_start: 1'b0};
+        end
+        for (int i = 0; i < 2; i++) begin
+            group[3 + i] = '{block_x: 8'(second_x), block_y: 8'(second_y + i), ref_index: 3'(second_slot),
+                             frame_start: 1'b0};
+        end
+    endfunction
+
+    task automatic check_group_fills_cache(input request_t group [5]);
+        logic [14:0] tags [64][$];
+        window_t  window;
+        int       set;
+        bit       known;
+        for (int i = 0; i < 5; i++) begin
+            window = place(model.shadow[group[i].ref_index], group[i], 0);
+            for (int ty = first_tile_y(window); ty <= last_tile_y(window); ty++) begin
+                for (int tx = first_tile_x(window); tx <= last_tile_x(window); tx++) begin
+                    set = int'(set_index(group[i].ref_index, 9'(tx), 9'(ty)));
+                    known = 1'b0;
+                    for (int k = 0; k < tags[set].size(); k++) begin
+                        known |= (tags[set][k] == tile_tag(group[i].ref_index, 9'(tx), 9'(ty)));
+                    end
+                    if (!known) begin
+                        tags[set].push_back(tile_tag(group[i].ref_index, 9'(tx), 9'(ty)));
+                    end
+                end
+            end
+        end
+        for (int set_number = 0; set_number < 64; set_number++) begin
+            if (tags[set_number].size() != 8) begin
+                fail($sformatf("bench setup: group puts %0d lines in set %0d", tags[set_number].size(), set_number));
+            end
+        end
+    endtask
+
+    // The first pass runs with win_ready low, so that every line stays pinned
+    // until the whole group has been walked and only older lines are victims.
+    task automatic run_group(input request_t group [5], input bit frame_start, input bit hold);
+        int camera_started [4];
+        camera_started = '{0, 0, 0, 0};
+        win_ready_hold_low = hold;
+        for (int i = 0; i < 5; i++) begin
+            push_request(group[i].ref_index, group[i].block_x, group[i].block_y,
+                         frame_start && !camera_started[group[i].ref_index >> 1]);
+            camera_started[group[i].ref_index >> 1] = 1;
+        end
+        if (hold) begin
+            wait_reads_settle();
+            win_ready_hold_low = 1'b0;
+        end
+        wait_quiet();
+    endtask
+
+    task automatic repeat_without_reads(input request_t group [5], input int first, input int last);
+        int unsigned reads;
+        reads = reads_total;
+        for (int i = first; i <= last; i++) begin
+            push_request(group[i].ref_index, group[i].block_x, group[i].block_y);
+        end
+        wait_quiet();
+        if (reads_total != reads) begin
+            fail($sformatf("%0d reads for windows %0d to %0d of a resident group", reads_total - reads, first, last));
+        end
+    endtask
+
+    task automatic test_capacity();
+        request_t first_group [5];
+        request_t second_group [5];
+        int       frame;
+
+        for (int slot = 0; slot < 8; slot += 2) begin
+            write_slot(slot, shift_slot(slot_base(slot), -16, -40));
+        end
+        commit(8'h05);
+        full_group(0, 40, 10, 2, 52, 20, first_group);
+        full_group(4, 60, 30, 6, 24, 40, second_group);
+        check_group_fills_cache(first_group);
+        check_group_fills_cache(second_group);
+
+        // from a cleared cache, then a repeat that must hit everywhere
+        run_group(first_group, 1'b1, 1'b1);
+        repeat_without_reads(first_group, 0, 4);
+
+        // a frame start of camera 0 leaves the lines of camera 1 valid
+        commit(8'h01);
+        push_request(0, 40, 10, 1'b1);
+        wait_quiet();
+        repeat_without_reads(first_group, 3, 4);
+        check_core_registers();
+
+        // frame starts whose first tile was valid in the last set of the sweep
+        frame = 0;
+        for (int way = 0; way < 8; way++) begin
+            frame_start_on_last_set(way, first_group, frame);
+        end
+        check_core_registers();
+
+        // a second full group of two other cameras evicts every older line
+        core_reset_pulse(8);
+        write_slot(0, shift_slot(slot_base(0), -16, -40));
+        write_slot(2, shift_slot(slot_base(2), -16, -40));
+        commit(8'h55);
+        run_group(first_group, 1'b1, 1'b0);
+        run_group(second_group, 1'b1, 1'b1);
+        repeat_without_reads(second_group, 0, 4);
+        check_core_registers();
+    endtask
+
+    // The sweep ends on set 63 and the walk of the window behind it starts two
+    // places later, so this lookup needs the bypass of the clear that landed
+    // as its read began. The tile is given a new picture, which a stale hit
+    // would miss.
+    task automatic frame_start_on_last_set(input int way, input request_t group [5], inout int frame);
+        logic [14:0] tag;
+        logic [2:0]  slot;
+        logic [8:0]  tile_x;
+        logic [8:0]  tile_y;
+
+        if (!cache_known || !cache_line[63][way][15]) begin
+            core_reset_pulse(8);
+            write_slot(0, shift_slot(slot_base(0), -16, -40));
+            write_slot(2, shift_slot(slot_base(2), -16, -40));
+            commit(8'h05);
+            for (int i = 0; i < 5 && !cache_line[63][way][15]; i++) begin
+                push_request(group[i].ref_index, group[i].block_x, group[i].block_y, i == 0 || i == 3);
+                while (request_queue.size() > 0 || req_valid) begin
+                    @(posedge clk);
+                end
+            end
+            wait_quiet();
+        end
+        if (!cache_known || !cache_line[63][way][15]) begin
+            fail($sformatf("bench setup: way %0d of set 63 not filled", way));
+            return;
+        end
+
+        tag = cache_line[63][way][14:0];
+        slot = tag[14:12];
+        tile_x = {tag[11:6], 3'(7 - 2 * slot[0])};
+        tile_y = {tag[5:0], 3'(7 - 3 * tile_x[5:3])};
+        if (set_index(slot, tile_x, tile_y) != 6'd63) begin
+            fail("bench setup: tile of set 63 not found");
+        end
+        frame++;
+        write_slot(slot, shift_slot(slot_base(slot) + 40'(frame) * 40'h10_0000, 8 * int'(tile_x[1:0]) - 16,
+                                    8 * int'(tile_y[1:0]) - 40));
+        commit(8'(1 << slot));
+        push_request(slot, tile_x >> 2, tile_y >> 2, 1'b1);
+        wait_quiet();
+    endtask
+
     // TEST: RANDOM TRAFFIC
     task automatic test_random();
         int camera;
@@ -1715,6 +2073,7 @@ module swf_tb;
         total_error_beats = 0;
         total_stray_beats = 0;
         presented = '0;
+        clear_cache_lines();
         for (int camera = 0; camera < 4; camera++) begin
             last_frame_start[camera] = -1;
         end
@@ -1748,6 +2107,7 @@ module swf_tb;
             "edges":       test_edges();
             "protocol":    test_protocol();
             "random":      test_random();
+            "capacity":    test_capacity();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         wait_quiet();
