@@ -16,11 +16,11 @@ TESTS := workload cameras dram stalls swaps registers core_reset lite_reset edge
 # fresh checkout gives every file a new date while build/ is kept.
 define content_stamp
 	@mkdir -p $(@D)
-	@cat $^ | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan early equivalence sim model \
+.PHONY: all synth floorplan place cts route final picture check-floorplan early equivalence sim model \
         ci signoff clean FORCE
 
 all: place
@@ -53,8 +53,29 @@ $(BUILD)/place/inputs.sha: flow/place.tcl $(SDC) FORCE
 $(BUILD)/place/swf_top.def: $(BUILD)/pdn/swf_top.odb $(BUILD)/place/inputs.sha
 	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
 
+$(BUILD)/cts/inputs.sha: flow/cts.tcl $(SDC) FORCE
+	$(content_stamp)
+
+$(BUILD)/cts/swf_top.def: $(BUILD)/place/swf_top.def $(BUILD)/cts/inputs.sha
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
+
+$(BUILD)/route/inputs.sha: flow/route.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/route/swf_top.def: $(BUILD)/cts/swf_top.def $(BUILD)/route/inputs.sha
+	$(call run_layout,flow/route.tcl,$(BUILD)/route.log)
+
+$(BUILD)/final/inputs.sha: flow/finish.tcl flow/stream.py FORCE
+	$(content_stamp)
+
+$(BUILD)/final/swf_top.gds: $(BUILD)/route/swf_top.def $(BUILD)/final/inputs.sha
+	$(call run_layout,flow/finish.tcl,$(BUILD)/finish.log)
+
 floorplan: $(BUILD)/floorplan/swf_top.odb
 place: $(BUILD)/place/swf_top.def
+cts: $(BUILD)/cts/swf_top.def
+route: $(BUILD)/route/swf_top.def
+final: $(BUILD)/final/swf_top.gds
 
 picture: $(BUILD)/place/swf_top.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
@@ -64,7 +85,7 @@ check-floorplan: $(BUILD)/place/swf_top.def
 
 # CHECKS ON THE PLACED DESIGN
 early: $(BUILD)/place/swf_top.def
-	signoff run signoff/swf.toml --early $(BUILD)/place/swf_top.def
+	signoff run signoff/swf.toml --early $(BUILD)/place/swf_top.def --out build/signoff/early
 
 equivalence: $(BUILD)/place/swf_top.def
 	$(call check_equivalence,$(BUILD)/place/swf_top.def,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
@@ -81,12 +102,16 @@ model:
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/swf.toml --only lock,design,bench,mutants
+	signoff run signoff/swf.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place check-floorplan early equivalence
 
 # SIGN-OFF
-signoff: place
-	signoff run signoff/swf.toml
+signoff: final
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/picture.tcl
+	$(MAKE) checks check-floorplan
+	signoff run signoff/swf.toml --out build/signoff/full
 
 clean:
 	rm -rf $(BUILD)
+
+FORCE:

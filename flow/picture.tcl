@@ -4,7 +4,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def [file join $build_dir place $design.def]
+# PICTURE_STAGE names the stage to draw (place, cts or final); placement by default.
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
+read_def [file join $build_dir $stage $design.def]
 
 set out_dir [file join $build_dir pictures]
 file mkdir $out_dir
@@ -44,4 +49,33 @@ proc draw_pictures {out_dir} {
     save_image -resolution [expr {$height / 300}] [file join $out_dir swf_placed_small.png]
 }
 
-gui::show "draw_pictures $out_dir" false
+# Routed stages show their wires by layer and the clock nets alone.
+proc draw_routes {out_dir stage} {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+
+    # LAYOUT
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_${stage}.png]
+    save_image -resolution [expr {$height / 300}] [file join $out_dir swf_${stage}_small.png]
+
+    # CLOCK NETS
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_${stage}_clock.png]
+}
+
+if {$stage eq "place"} {
+    gui::show "draw_pictures $out_dir" false
+} else {
+    gui::show "draw_routes $out_dir $stage" false
+}
