@@ -312,6 +312,13 @@ module swf_xform (
     reg  [24:0] difference_low;
     reg  [14:0] quotient;
 
+    // The low difference is built as two 12-bit halves, with the upper half formed for
+    // both borrows, because a single 24-bit chain of adder cells missed the clock after placement.
+    wire [12:0] low_half = {1'b0, remainder[11:0]} - {1'b0, denominator[11:0]};
+    wire [12:0] high_half_clear = {1'b0, remainder[23:12]} - {1'b0, denominator[23:12]};
+    wire [12:0] high_half_borrow = {1'b0, remainder[23:12]} - {1'b0, denominator[23:12]} - 13'd1;
+    wire [12:0] high_half = low_half[12] ? high_half_borrow : high_half_clear;
+
     wire [23:0] difference_high = {1'b0, remainder[46:24]} - {3'd0, denominator[44:24]} - {23'd0, difference_low[24]};
     wire        fits = ~difference_high[23];
     wire [45:0] difference = {difference_high[21:0], difference_low[23:0]};
@@ -360,7 +367,7 @@ module swf_xform (
         if (!rst_n) begin
             difference_low <= 25'd0;
         end else begin
-            difference_low <= {1'b0, remainder[23:0]} - {1'b0, denominator[23:0]};
+            difference_low <= {high_half, low_half[11:0]};
         end
     end
 
