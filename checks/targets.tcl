@@ -213,26 +213,72 @@ proc on_strap {net x y} {
     return 0
 }
 
-# Groups the points of each x into bumps, whose points lie at most 4 um apart.
-proc bump_centres {points} {
+# Groups the points of each x into bumps, whose points lie at most 4 um apart. A bump at the
+# die edge keeps only its points inside the core, so its centre is taken from the whole
+# bumps: the one of its two possible centres that lies on their grid.
+proc bump_groups {points} {
     set columns {}
     foreach point $points {
         lassign $point x y
         dict lappend columns $x $y
     }
-    set centres {}
+    set groups {}
     dict for {x ys} $columns {
         set ys [lsort -real $ys]
-        set start [lindex $ys 0]
-        set previous $start
+        set group [list [lindex $ys 0]]
         foreach y [lrange $ys 1 end] {
-            if {$y - $previous > 4.001} {
-                lappend centres [list $x [expr {($start + $previous) / 2.0}]]
-                set start $y
+            if {$y - [lindex $group end] > 4.001} {
+                lappend groups [list $x $group]
+                set group {}
             }
-            set previous $y
+            lappend group $y
         }
-        lappend centres [list $x [expr {($start + $previous) / 2.0}]]
+        lappend groups [list $x $group]
+    }
+    return $groups
+}
+
+proc bump_centres {groups pitch} {
+    set size 0
+    foreach group $groups {
+        set size [expr {max($size, [llength [lindex $group 1]])}]
+    }
+    set whole {}
+    foreach group $groups {
+        lassign $group x ys
+        if {[llength $ys] == $size} {
+            lappend whole [list $x [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]]
+        }
+    }
+    if {![llength $whole]} {
+        return {}
+    }
+    set row [lindex $whole 0 1]
+    set half_span [expr {([lindex $groups 0 1 end] - [lindex $groups 0 1 0]) / 2.0}]
+    foreach group $groups {
+        lassign $group x ys
+        if {[llength $ys] == $size} {
+            set half_span [expr {([lindex $ys end] - [lindex $ys 0]) / 2.0}]
+            break
+        }
+    }
+    set centres $whole
+    foreach group $groups {
+        lassign $group x ys
+        if {[llength $ys] == $size} {
+            continue
+        }
+        set found ""
+        foreach centre [list [expr {[lindex $ys 0] + $half_span}] [expr {[lindex $ys end] - $half_span}]] {
+            set offset [expr {fmod(abs($centre - $row), $pitch)}]
+            if {$offset < 0.01 || $pitch - $offset < 0.01} {
+                set found $centre
+            }
+        }
+        if {$found eq ""} {
+            return {}
+        }
+        lappend centres [list $x $found]
     }
     return $centres
 }
@@ -273,7 +319,11 @@ if {[catch {toml_sources $config_file} listing]} {
             lappend problems "no $name sources"
             continue
         }
-        set centres [bump_centres [dict get $points $name]]
+        set centres [bump_centres [bump_groups [dict get $points $name]] $pitch]
+        if {![llength $centres]} {
+            lappend problems "$name points form no bump grid"
+            continue
+        }
         set xs [lsort -real -unique [lmap centre $centres {lindex $centre 0}]]
         set ys [lsort -real -unique [lmap centre $centres {lindex $centre 1}]]
         if {![steps_equal $xs $pitch] || ![steps_equal $ys $pitch]
