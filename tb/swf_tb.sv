@@ -1862,10 +1862,23 @@ module swf_tb;
         end
     endtask
 
+    // Walked again in their first order after the frame start, the camera's
+    // windows put every line back into a way that the sweep cleared. A retired
+    // pin that the scrubber missed forces an eviction, which the repeat reads.
+    task automatic walk_again(input request_t group [5], input int first, input int last);
+        for (int i = first; i <= last; i++) begin
+            push_request(group[i].ref_index, group[i].block_x, group[i].block_y, i == first);
+        end
+        wait_quiet();
+        repeat_without_reads(group, 0, 4);
+    endtask
+
     task automatic test_capacity();
         request_t first_group [5];
         request_t second_group [5];
         int       frame;
+        int       way;
+        bit [7:0] ways_done;
 
         for (int slot = 0; slot < 8; slot += 2) begin
             write_slot(slot, shift_slot(slot_base(slot), -16, -40));
@@ -1880,16 +1893,19 @@ module swf_tb;
         run_group(first_group, 1'b1, 1'b1);
         repeat_without_reads(first_group, 0, 4);
 
-        // a frame start of camera 0 leaves the lines of camera 1 valid
+        // a frame start of one camera leaves the lines of the other valid
         commit(8'h01);
-        push_request(0, 40, 10, 1'b1);
-        wait_quiet();
-        repeat_without_reads(first_group, 3, 4);
+        walk_again(first_group, 0, 2);
+        commit(8'h04);
+        walk_again(first_group, 3, 4);
         check_core_registers();
 
         // frame starts whose first tile was valid in the last set of the sweep
         frame = 0;
-        for (int way = 0; way < 8; way++) begin
+        ways_done = '0;
+        for (int count = 0; count < 8; count++) begin
+            way = next_way_of_last_set(ways_done);
+            ways_done[way] = 1'b1;
             frame_start_on_last_set(way, first_group, frame);
         end
         check_core_registers();
@@ -1904,6 +1920,22 @@ module swf_tb;
         repeat_without_reads(second_group, 0, 4);
         check_core_registers();
     endtask
+
+    // Ways that still hold a line go first, highest first, because a way
+    // without one costs a core reset and a new walk of the group.
+    function automatic int next_way_of_last_set(bit [7:0] ways_done);
+        for (int way = 7; way >= 0; way--) begin
+            if (!ways_done[way] && cache_known && cache_line[63][way][15]) begin
+                return way;
+            end
+        end
+        for (int way = 0; way < 8; way++) begin
+            if (!ways_done[way]) begin
+                return way;
+            end
+        end
+        return 0;
+    endfunction
 
     // The sweep ends on set 63 and the walk of the window behind it starts two
     // places later, so this lookup needs the bypass of the clear that landed
