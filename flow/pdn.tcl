@@ -26,7 +26,14 @@ foreach layer {M5 M6} strap [list $m5_strap $m6_strap] {
     }
 }
 
+# A via stack from M6 straight to M9 leaves 1.6 um wide pads on M7, which the M7 width rule
+# forbids. Narrow M7 straps under the M9 straps carry the stack instead, and they also halve
+# the drop under the register files, whose current otherwise runs along M6 to the next stack.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set m7_offset [expr {$mesh_offset + ($mesh_width - $m7_strap_width) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width \
+    -spacing [expr {$mesh_pitch / 2 - $m7_strap_width}] -pitch $mesh_pitch -offset $m7_offset
+
 foreach layer $power_layers {
     add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing \
         -pitch $mesh_pitch -offset $mesh_offset
@@ -36,18 +43,27 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default via arrays above M6 break the cut spacing rules of V6 and V8, so the pitch is set.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_mesh
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_mesh
 
 # MACRO GRIDS
 set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells [list $bank_master $tag_master $rbuf_master] -halo $halo
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo $halo
 dict with macro_strap {
-    add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_stripe -grid banks -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# A register file draws 7 mW on a sixth of a bank's area, so its grid has twice the straps.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+    -cells [list $tag_master $rbuf_master] -halo $halo
+dict with regfile_strap {
+    add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

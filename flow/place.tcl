@@ -126,9 +126,12 @@ foreach net {VDD VSS} {
     set source_file [file join $out_dir $net.vsrc]
     set handle [open $source_file w]
     for {set x $x0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $y0} {$y + [lindex $bump_points end] < $die_height - $core_margin} {set y [expr {$y + $bump_pitch}]} {
+        for {set y $y0} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
             foreach step $bump_points {
-                puts $handle [format "%.3f,%.3f,%g,%g" $x [expr {$y + $step}] $mesh_width $volts]
+                set point_y [expr {$y + $step}]
+                if {$point_y > $core_margin && $point_y < $die_height - $core_margin} {
+                    puts $handle [format "%.3f,%.3f,%g,%g" $x $point_y $mesh_width $volts]
+                }
             }
         }
     }

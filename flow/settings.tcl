@@ -123,12 +123,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
-set mesh_width 1.6
+set mesh_width 2.0             ;# the widest that M8 allows, since the drop under the register files runs through the mesh
 set mesh_pitch 10.0           ;# five straps of a net to a 50 um bump pitch, the other rail 25 um over
 set mesh_offset 5.0
-set macro_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.675}   ;# over the macros, onto their M4 pins
-# V6 bar cuts need 45 nm between them and V8 cuts a 0.114 um pitch. The stack from M6 to M9 takes both.
-set cut_pitch_stack {0.34 0.114}
+set m7_strap_width 0.544      ;# under each M9 strap, below the 640 nm M7 width limit
+set macro_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.675}   ;# over the banks, onto their M4 pins
+set regfile_strap {width 0.12 spacing 0.072 pitch 0.675 offset 0.3375}   ;# twice as dense over the register files
+# V6 bar cuts need 45 nm between them and V8 cuts a 0.114 um pitch.
+set cut_pitch_m6 {0.34 0.114}
 set cut_pitch_mesh {0.114 0.114}
 set m8_resistance 8.4e-3      ;# ohm/um, from the extraction rules
 set m9_resistance 8.9e-3
@@ -140,7 +142,9 @@ set bump_pitch 50.0
 set bump_origin {VDD {32.16 12.35} VSS {7.16 37.35}}
 set bump_points {-8 -4 0 4 8}
 set supply_volts 0.63
-set macro_power {fakeram_256x64 2.0e-3 fakeregfile_64x64 1.0e-3 fakeregfile_128x64 1.0e-3}
+# The specification's macro power, plus the macros' own Liberty power at the workload (3.1 mW
+# a bank and 6.0 mW a register file), which the sign-off drop analysis adds to it.
+set macro_power {fakeram_256x64 5.1e-3 fakeregfile_64x64 7.0e-3 fakeregfile_128x64 7.0e-3}
 
 # SCAN
 set scan_chains 16
