@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one layout run from the netlist with ``LOOKAHEAD`` = 8. Slacks
+are the worst over modes and corners, from the sign-off timing on extracted
+parasitics unless the stage column says otherwise. The record of each run that
+decided something is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - Router DRC
+     - Cell area, um2
+     - Record
+   * - Layout 1
+     - routed, 13 slew misses on the ``scan_en`` tree
+     - +44 (sign-off timing subset)
+     - 0
+     - +6
+     - 0
+     - 0
+     - 11,380
+     - First pass
+   * - Layout 2
+     - GDS, full sign-off
+     - +44.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 11,377
+     - First pass
+   * - Layout 3
+     - GDS; only placed timing judged
+     - -64.3 (placement, ideal clocks)
+     - -187
+     - not timed
+     - 0
+     - 0
+     - not recorded
+     - Second pass
+   * - Layout 4
+     - GDS, sign-off without the bench checks
+     - +64.7
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 11,105
+     - Second pass
+   * - Layout 5
+     - GDS, full sign-off
+     - +54.8
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 11,077
+     - Second pass
+
+Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
+of commit 78b6135 and layouts 4 and 5 from that of commit 79f0383. Layout 5's
+grid is that of commit b960946.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - ``four_camera_rate.rst``
+     - the shortest run of one camera's blocks that the scheduler must send
+   * - ``lookahead.rst``
+     - ``LOOKAHEAD`` = 8, with the cells at 8, 12, 16 and 24
+   * - ``first_pass.rst``
+     - the first layout through sign-off, and every class of failure
+   * - ``second_pass.rst``
+     - the divider split, the M7 straps and the wider mesh that cleared the
+       DRC and drop failures
+   * - ``signoff.csv``
+     - the figures of the last full sign-off run, written by ``signoff run
+       --record``

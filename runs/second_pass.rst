@@ -1,0 +1,137 @@
+Second pass: divider path, M7 straps and the mesh
+=================================================
+
+The first pass (``first_pass.rst``) ended with two layout faults: 133 markers
+of the M7 width rule M7.W.2 and a static drop of 4.83% on VDD and 2.44% on VSS.
+Its other failures came from a layout built before the last RTL fixes. We
+rebuilt the block from the RTL of commit 78b6135 and took it through three
+more layouts.
+
+Layout 3: the low difference of the divider
+-------------------------------------------
+
+The current RTL placed with a worst slack of -64.3 ps at the slow corner
+(ideal clocks), beyond the 45 ps that placement may miss by. Four endpoints
+failed, all in the transform evaluator::
+
+    Startpoint: u_xform.remainder[0]$_DFF_P_
+    Endpoint: u_xform.difference_low[23]$_DFF_P_
+      64.90   64.90 v u_xform.remainder[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      ...       (22 full-adder cells in a row)
+      12.28  903.65 ^ u_xform._4210_/Y (NOR2x1_ASAP7_75t_L)
+             -64.28   slack (VIOLATED)
+
+Synthesis had built the 24-bit subtraction as one chain of full-adder cells.
+The clock tree stage repaired it (+42.9 ps), but a path that depends on repair
+at this size is fragile, so commit 79f0383 splits the subtraction into two
+12-bit halves, with the upper half formed for both borrows. The function is
+unchanged, and the sign-off logic checks prove the netlist equal to the RTL.
+Placed slack became -3.8 ps, on the remainder update of the same divider.
+
+Layout 4: M7 straps
+-------------------
+
+The M7.W.2 markers sat at the via stacks from M6 to M9, whose landing pads on
+M7 took the 1.6 um width of the M9 strap. We replaced the stacks with M7
+straps 0.544 um wide under every M9 strap, joined to M6 below and M8 above.
+The drop estimate of the placement stage on the same placed design fell from
+3.48% to 1.66% on VDD and from 3.39% to 1.97% on VSS, because the current of a
+register file no longer runs along the thin M6 straps to the next stack.
+
+The sign-off subset on layout 4 (every check but the bench, gatesim,
+coverage, mutants and record) passed DRC with no marker beyond a stock
+block's, crossings, the logic checks and timing, and the drop on VSS. VDD
+still failed::
+
+    fail drop/VDD: 2.0571 % (at most 2), 13 mV at u_refill.u_rbuf1.u_macro (52.942, 147.216)
+
+Drop experiments
+----------------
+
+We repeated the sign-off's drop analysis on layout 4's routed database with
+its own layer and via resistances, instance powers and source points, and
+got the same 2.06% and 1.78%. On that database the grid was then rebuilt in
+several forms. The resistances show where the drop lies: M9 has 0.40 ohm a
+square, so a 1.6 um strap has 0.25 ohm/um, and the register files, which draw
+7 mW each, stand 20 to 30 um from the nearest VDD bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - layout 4 (M7 straps, mesh 1.6 um)
+     - 2.06%
+     - 1.78%
+   * - M5 straps over every macro at half the pitch
+     - 1.96%
+     - 1.69%
+   * - M7 straps at half the mesh pitch
+     - 1.92%
+     - 1.61%
+   * - mesh 2.0 um wide, the M8 maximum
+     - 1.78%
+     - 1.53%
+   * - mesh 2.0 um and M5 straps over every macro at half the pitch
+     - 1.68%
+     - 1.47%
+   * - mesh 2.0 um and M5 straps at half the pitch over the register files only
+     - 1.69%
+     - not run
+
+A mesh at half the pitch would put the VDD and VSS bumps, 25 um apart, on
+straps of one net, so it was not tried. The last row keeps the M5 tracks over
+the banks, where signals cross the bank rows, and it is what the flow now
+builds.
+
+Layout 5
+--------
+
+Layout 5 is layout 4's netlist with that grid. The flow ran from synthesis to
+GDS in 2 min 14 s at 8 threads (2.2 GB at most). Its sign-off subset passed
+every check that it ran, and the drop is now within the limit::
+
+    drop/VDD: 1.643 % (at most 2), 10.4 mV at u_refill.u_rbuf1.u_macro (52.942, 147.216)
+    drop/VSS: 1.4276 % (at most 2), 8.99 mV at input4853 (31.077, 162)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 2
+     - Layout 4
+     - Layout 5
+   * - Setup slack, func, SS
+     - +44.8 ps
+     - +64.7 ps
+     - +54.8 ps
+   * - Hold slack, FF
+     - +5.9 ps
+     - +3.3 ps
+     - +2.4 ps
+   * - Drop, VDD
+     - 4.83%
+     - 2.06%
+     - 1.64%
+   * - Drop, VSS
+     - 2.44%
+     - 1.78%
+     - 1.43%
+   * - M7.W.2 markers
+     - 133
+     - 0
+     - 0
+   * - Utilization
+     - 60.0%
+     - 59.3%
+     - 59.3%
+   * - Power
+     - 119.0 mW
+     - 119.3 mW
+     - 119.2 mW
+
+The drop figures rest on the macros' typical-only models and the
+specification's macro power, so they are estimates. Hold at the fast corner is
+positive but thin. The whole sign-off run on layout 5 is recorded in
+``runs/signoff.csv``.
