@@ -8,25 +8,28 @@ gds = "build/swf/final/swf_top.gds"
 
 # POWER
 # Each rail's bumps sit on a 50 um grid on its own M9 straps, the two grids half a pitch apart,
-# and a bump feeds its strap at five points under its pad. Bumps whose pad would reach past the
-# die are left out.
+# and a bump feeds its strap at five points, 4 um apart, under its pad. Every bump whose centre
+# lies on the die counts, with those of its points that land on the straps inside the core.
 [power]
 sources.VDD = [
     ["M9", 32.16, 4.35], ["M9", 32.16, 8.35], ["M9", 32.16, 12.35], ["M9", 32.16, 16.35], ["M9", 32.16, 20.35],
     ["M9", 32.16, 54.35], ["M9", 32.16, 58.35], ["M9", 32.16, 62.35], ["M9", 32.16, 66.35], ["M9", 32.16, 70.35],
     ["M9", 32.16, 104.35], ["M9", 32.16, 108.35], ["M9", 32.16, 112.35], ["M9", 32.16, 116.35], ["M9", 32.16, 120.35],
-    ["M9", 82.16, 4.35], ["M9", 82.16, 8.35], ["M9", 82.16, 12.35], ["M9", 82.16, 16.35], ["M9", 82.16, 20.35],
-    ["M9", 82.16, 54.35], ["M9", 82.16, 58.35], ["M9", 82.16, 62.35], ["M9", 82.16, 66.35], ["M9", 82.16, 70.35],
-    ["M9", 82.16, 104.35], ["M9", 82.16, 108.35], ["M9", 82.16, 112.35], ["M9", 82.16, 116.35], ["M9", 82.16, 120.35],
-    ["M9", 132.16, 4.35], ["M9", 132.16, 8.35], ["M9", 132.16, 12.35], ["M9", 132.16, 16.35], ["M9", 132.16, 20.35],
-    ["M9", 132.16, 54.35], ["M9", 132.16, 58.35], ["M9", 132.16, 62.35], ["M9", 132.16, 66.35], ["M9", 132.16, 70.35],
-    ["M9", 132.16, 104.35], ["M9", 132.16, 108.35], ["M9", 132.16, 112.35], ["M9", 132.16, 116.35], ["M9", 132.16, 120.35],
-    ["M9", 182.16, 4.35], ["M9", 182.16, 8.35], ["M9", 182.16, 12.35], ["M9", 182.16, 16.35], ["M9", 182.16, 20.35],
-    ["M9", 182.16, 54.35], ["M9", 182.16, 58.35], ["M9", 182.16, 62.35], ["M9", 182.16, 66.35], ["M9", 182.16, 70.35],
-    ["M9", 182.16, 104.35], ["M9", 182.16, 108.35], ["M9", 182.16, 112.35], ["M9", 182.16, 116.35], ["M9", 182.16, 120.35],
-    ["M9", 232.16, 4.35], ["M9", 232.16, 8.35], ["M9", 232.16, 12.35], ["M9", 232.16, 16.35], ["M9", 232.16, 20.35],
-    ["M9", 232.16, 54.35], ["M9", 232.16, 58.35], ["M9", 232.16, 62.35], ["M9", 232.16, 66.35], ["M9", 232.16, 70.35],
-    ["M9", 232.16, 104.35], ["M9", 232.16, 108.35], ["M9", 232.16, 112.35], ["M9", 232.16, 116.35], ["M9", 232.16, 120.35],
+    ["M9", 32.16, 154.35], ["M9", 32.16, 158.35], ["M9", 32.16, 162.35], ["M9", 82.16, 4.35], ["M9", 82.16, 8.35],
+    ["M9", 82.16, 12.35], ["M9", 82.16, 16.35], ["M9", 82.16, 20.35], ["M9", 82.16, 54.35], ["M9", 82.16, 58.35],
+    ["M9", 82.16, 62.35], ["M9", 82.16, 66.35], ["M9", 82.16, 70.35], ["M9", 82.16, 104.35], ["M9", 82.16, 108.35],
+    ["M9", 82.16, 112.35], ["M9", 82.16, 116.35], ["M9", 82.16, 120.35], ["M9", 82.16, 154.35], ["M9", 82.16, 158.35],
+    ["M9", 82.16, 162.35], ["M9", 132.16, 4.35], ["M9", 132.16, 8.35], ["M9", 132.16, 12.35], ["M9", 132.16, 16.35],
+    ["M9", 132.16, 20.35], ["M9", 132.16, 54.35], ["M9", 132.16, 58.35], ["M9", 132.16, 62.35], ["M9", 132.16, 66.35],
+    ["M9", 132.16, 70.35], ["M9", 132.16, 104.35], ["M9", 132.16, 108.35], ["M9", 132.16, 112.35], ["M9", 132.16, 116.35],
+    ["M9", 132.16, 120.35], ["M9", 132.16, 154.35], ["M9", 132.16, 158.35], ["M9", 132.16, 162.35], ["M9", 182.16, 4.35],
+    ["M9", 182.16, 8.35], ["M9", 182.16, 12.35], ["M9", 182.16, 16.35], ["M9", 182.16, 20.35], ["M9", 182.16, 54.35],
+    ["M9", 182.16, 58.35], ["M9", 182.16, 62.35], ["M9", 182.16, 66.35], ["M9", 182.16, 70.35], ["M9", 182.16, 104.35],
+    ["M9", 182.16, 108.35], ["M9", 182.16, 112.35], ["M9", 182.16, 116.35], ["M9", 182.16, 120.35], ["M9", 182.16, 154.35],
+    ["M9", 182.16, 158.35], ["M9", 182.16, 162.35], ["M9", 232.16, 4.35], ["M9", 232.16, 8.35], ["M9", 232.16, 12.35],
+    ["M9", 232.16, 16.35], ["M9", 232.16, 20.35], ["M9", 232.16, 54.35], ["M9", 232.16, 58.35], ["M9", 232.16, 62.35],
+    ["M9", 232.16, 66.35], ["M9", 232.16, 70.35], ["M9", 232.16, 104.35], ["M9", 232.16, 108.35], ["M9", 232.16, 112.35],
+    ["M9", 232.16, 116.35], ["M9", 232.16, 120.35], ["M9", 232.16, 154.35], ["M9", 232.16, 158.35], ["M9", 232.16, 162.35],
 ]
 sources.VSS = [
     ["M9", 7.16, 29.35], ["M9", 7.16, 33.35], ["M9", 7.16, 37.35], ["M9", 7.16, 41.35], ["M9", 7.16, 45.35],
@@ -142,3 +145,20 @@ build = "awk '/^NETS /{nets = 1} nets && !moved && sub(/ROUTED M[1-7] /, \"ROUTE
 command = "make check-targets"
 says = "signal wiring above M7"
 needs = ["build/swf/final/swf_top.def"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_arsize", "m_axi_arburst", "m_axi_arlen[0]", "m_axi_arlen[1]", "m_axi_arlen[3]", "m_axi_arlen[4]",
+         "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "reads are 64-byte aligned INCR bursts of 16-byte beats, 4 or 8 beats long, as the interface note fixes; only arlen[2] varies"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[7]", "req_data[15]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]",
+         "req_data[25]", "req_data[26]", "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]",
+         "req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]",
+         "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]",
+         "req_data[46]", "req_data[47]"]
+reason = "the request format reserves bits 47 to 20, and block coordinates run to 127, so bit 7 of block_x and block_y is not read"
