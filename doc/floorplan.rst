@@ -10,9 +10,9 @@ west of the banks, and windows leave on the east edge. The flow scripts in
 netlist, and every size below is computed by them from that netlist and
 ``flow/settings.tcl``.
 
-The figures in this note come from the netlist of 52,757 cells (23,978
-flops) with ``LOOKAHEAD`` = 16. They move a little with each synthesis,
-because the die is sized from the netlist at every run.
+The figures in this note come from layout 5, built from the netlist of
+44,104 cells (19,249 flops) with ``LOOKAHEAD`` = 8. They move a little with
+each synthesis, because the die is sized from the netlist at every run.
 
 Die and core
 ------------
@@ -21,9 +21,9 @@ The starting utilization counts the standard cells with every flop already
 swapped to its scan twin (SDFHx1, 0.3645 um2 against 0.2916 um2 for
 DFFHQNx1) and the macros. Tap and endcap cells are not counted.
 
-* Standard cells with scan flops: 12,138 um2.
+* Standard cells with scan flops: 9,898 um2.
 * Macros: 16 x 16.72 x 42.0 + 2 x 8.36 x 28.0 + 2 x 8.36 x 33.6 = 12,266 um2.
-* Core area at 56%: (12,138 + 12,266) / 0.56 = 43,580 um2.
+* Core area at 56%: (9,898 + 12,266) / 0.56 = 39,579 um2.
 
 The core starts 2.16 um (8 rows) inside the die, so that rows and M1 tracks
 start in step with the die origin, and leaves at least that margin at the
@@ -32,7 +32,7 @@ number of 0.27 um rows plus the two margins, and the die width is exactly 1.5
 times the height. The core width is the whole number of 0.054 um sites that
 fits inside the margins. The floorplan script tries every row count and
 keeps the one whose utilization lies nearest 56%. One row more moves the
-utilization by about 0.17 points.
+utilization by about 0.19 points.
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +40,13 @@ utilization by about 0.17 points.
    * - Figure
      - Value
    * - Die
-     - 261.225 x 174.150 um (aspect 1.5000)
+     - 249.075 x 166.050 um (aspect 1.5000)
    * - Core
-     - 256.878 x 169.830 um, origin (2.16, 2.16)
+     - 244.728 x 161.730 um, origin (2.16, 2.16)
    * - Rows
-     - 629 rows of 4,757 sites
+     - 599 rows of 4,532 sites
    * - Starting utilization
-     - 55.94%
+     - 56.00%
    * - After placement (buffers, spares, taps)
      - 57.4%
 
@@ -93,19 +93,20 @@ The bank array is built from the east core edge inwards.
 
 * Channel between the pin edges of a pair: 8.0 um. Each bank has 139 signal
   pins on M4 at a 0.288 um pitch, so 278 nets enter a channel from the band.
-  An 8 um channel has 222 M3, 166 M5 and 125 M7 vertical tracks, less about
-  24 M5 tracks of straps, so the nets take about 57% of them where they all
-  converge at the channel mouth.
+  An 8 um channel has 222 M3, 166 M5 and 125 M7 vertical tracks. The straps
+  take about 24 of the M5 tracks and, with one or two M7 straps in each
+  channel, 10 to 20 of the M7 tracks, so the nets take 58 to 59% of the rest
+  where they all converge at the channel mouth.
 * Gap between the backs of two pairs: 2.0 um, which is the two halos. No pin
   faces it.
 * East margin beyond column 7: 16.0 um. The aligner's output stage and the
   escapes of the ``win_`` pins beside the bank rows use it, and its row
   pieces are long enough to receive taps.
 * Width of the array: 4 x (2 x 16.72 + 8.0) + 3 x 2.0 = 171.76 um, so the
-  array starts at x = 71.28 um, 26.9% across the core. The west quarter
-  keeps the rest.
+  array starts at x = 59.13 um, 23.3% across the core. The west part keeps
+  the rest.
 
-The middle band between the bank rows is 85.8 um high. It holds the address
+The middle band between the bank rows is 77.7 um high. It holds the address
 and capture registers at the channel mouths, ``swf_look``, ``swf_seq`` and
 the aligner at its east end.
 
@@ -139,26 +140,26 @@ its edge span, which starts and ends 4 um inside the core corners.
      - ``win_data[0:127]``, ``win_valid``, ``win_ready``, ``win_last``,
        ``win_data[128:255]``
      - 259
-     - 161.8 um
-     - 0.62 um, 13 M4 tracks
+     - 153.7 um
+     - 0.59 um, 12 or 13 M4 tracks
    * - West (south to north)
      - ``s_axil_`` read channels, ``req_valid``, ``req_ready``,
        ``req_data[0:47]``, ``s_axil_`` write channels
      - 156
-     - 161.8 um
-     - 1.04 um
+     - 153.7 um
+     - 0.99 um
    * - North (west to east)
      - ``m_axi_`` read address channel, then ``rvalid``, ``rready``,
        ``rid``, ``rresp``, ``rlast``, ``rdata[0:127]``
      - 196
-     - 61.1 um, west of the banks
-     - 0.31 um, 6.5 M5 tracks
+     - 49.0 um, west of the banks
+     - 0.25 um, 5 or 6 M5 tracks
    * - South (west to east)
      - ``scan_mode``, ``scan_en``, ``scan_in[i]`` and ``scan_out[i]`` in
        pairs, ``lite_rst_n``, ``rst_n``, ``lite_clk``, ``clk``
      - 38
-     - 61.1 um, west of the banks
-     - 1.61 um
+     - 49.0 um, west of the banks
+     - 1.29 um
 
 The clock pins are at the east end of the south span, nearest the middle
 band, where the tree is rooted. The ``rdata`` pins end nearest the refill
@@ -167,8 +168,9 @@ buffers.
 Power grid
 ----------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
-supply mesh, whose straps are the block's VDD and VSS pins.
+Signals route on M2 to M7 and clocks on M4 to M7, and no signal uses M8 or
+M9. M8 and M9 carry the supply mesh, whose straps are the block's VDD and
+VSS pins. M7 carries a narrow strap under every M9 strap.
 
 .. list-table::
    :header-rows: 1
@@ -193,37 +195,61 @@ supply mesh, whose straps are the block's VDD and VSS pins.
      - 0.288 um
      - 2.7 um
      - 0.096 um apart
+   * - M7
+     - straps under the M9 straps, vertical
+     - 0.544 um
+     - 10.0 um
+     - 5.0 um between centres
    * - M8
      - mesh and pins, horizontal
-     - 1.6 um
+     - 2.0 um
      - 10.0 um
      - 5.0 um between centres
    * - M9
      - mesh and pins, vertical
-     - 1.6 um
+     - 2.0 um
      - 10.0 um
      - 5.0 um between centres
-   * - M5 over macros
+   * - M5 over the banks
      - macro grid onto the M4 supply pins
      - 0.12 um
      - 1.35 um
      - 0.072 um apart
+   * - M5 over the register files
+     - macro grid onto the M4 supply pins
+     - 0.12 um
+     - 0.675 um
+     - 0.072 um apart
 
-The rails reach M5 through stacked vias at every strap crossing. M6 joins M9
-by stacked vias through M7 and M8 at every crossing that no M8 strap of the
-other net covers, and M8 joins M9 at its crossings. The cut pitch of the
-stack from M6 to M9 is 0.34 x 0.114 um, because the V6 bar cuts need 45 nm
-between them and V8 needs a 0.114 um pitch. M8 to M9 uses 0.114 x 0.114 um.
-The platform gives M8 and M9 no resistance, so the placement stage sets 8.4e-3
-and 8.9e-3 ohm/um for its drop estimate.
+The rails reach M5 through stacked vias at every strap crossing. M6 joins M7
+at every crossing with a cut pitch of 0.34 x 0.114 um, because the V6 bar
+cuts need 45 nm between them. M7 joins M8, and M8 joins M9, at a cut pitch
+of 0.114 x 0.114 um. The platform gives M8 and M9 no resistance, so the
+placement stage sets 8.4e-3 and 8.9e-3 ohm/um for its drop estimate.
 
-The M5 and M6 straps run at half the platform's 5.4 um pitch. With the stock
-pitch, the drop estimate below read 24 mV on average and 56 mV (9%) at
-worst, because the current from each stack point spreads only along M6 to
-the M5 straps and the rails. Halving both pitches costs about 14% of the M5 tracks and
-28% of the M6 tracks. Over the bank rows this leaves about 470 M6 tracks,
-which carry the refill write buses, while the column gather stays inside the
-band.
+The M7 straps are 0.544 um wide, below the kit's 640 nm maximum M7 width.
+They replace a via stack from M6 straight to M9, which was removed for two
+reasons. Its 1.6 um wide landing pads on M7 broke the M7 width rule (M7.W.2,
+133 markers on the earlier layout). It also made the register files' current
+run along the thin M6 straps to the next stack. On the same placed design
+the M7 straps lowered the placement stage's drop estimate, with the macro
+power given below, from 3.48% to 1.66% on VDD and from 3.39% to 1.97% on VSS.
+
+The sign-off drop on that grid was still 2.06% on VDD at the refill buffers,
+which draw 7 mW each on a sixth of a bank's area and stand 20 to 30 um from
+the nearest VDD bumps. M9 has 0.40 ohm a square in the sign-off analysis, so
+the mesh's own resistance counts. The mesh is therefore 2.0 um wide, the M8
+maximum, and the register files' macro grid has twice the M5 straps of the
+banks'. The banks keep the wider pitch, because signals cross the bank rows
+on M5. Sign-off then read 1.64% on VDD and 1.43% on VSS (``runs/second_pass.rst``).
+
+The M5 and M6 straps run at half the platform's 5.4 um pitch. At the stock
+pitch the drop estimate on the trial netlist read 56 mV (9%) at worst,
+because the current from each via stack spread only along M6 to the M5
+straps and the rails. Halving both pitches costs about 14% of the M5 tracks
+and 28% of the M6 tracks, and the M7 straps take about 11% of the M7 tracks.
+Over the bank rows this leaves about 470 M6 tracks, which carry the refill
+write buses, while the column gather stays inside the band.
 
 IR sources
 ----------
@@ -234,64 +260,24 @@ pitch in both directions, and each bump lands on an M9 strap of its own net.
 A bump has a 16 um pad, and it feeds its strap at five points, 4 um apart,
 under the pad. The VDD bumps are centred at x = 32.16 + 50i and
 y = 12.35 + 50j, and the VSS bumps at x = 7.16 + 50i and y = 37.35 + 50j.
-This gives 20 VDD and 18 VSS bumps on the current die.
 
-The lists below are in the form of the sign-off configuration's power
-section.
+Every bump whose centre lies on the die is a source, with those of its points
+that fall inside the core. On the current die this gives 20 VDD bumps with 90
+points and 15 VSS bumps with 75 points, and the top row of VDD bumps, at
+y = 162.35 um, keeps three of its five points. The points are listed once, in
+the power section of the sign-off configuration (``signoff/swf.toml``), and
+the placement stage writes the same points for its own estimate.
 
-.. code-block:: toml
-
-   sources.VDD = [
-       ["M9", 32.16, 4.35], ["M9", 32.16, 8.35], ["M9", 32.16, 12.35], ["M9", 32.16, 16.35], ["M9", 32.16, 20.35],
-       ["M9", 32.16, 54.35], ["M9", 32.16, 58.35], ["M9", 32.16, 62.35], ["M9", 32.16, 66.35], ["M9", 32.16, 70.35],
-       ["M9", 32.16, 104.35], ["M9", 32.16, 108.35], ["M9", 32.16, 112.35], ["M9", 32.16, 116.35], ["M9", 32.16, 120.35],
-       ["M9", 32.16, 154.35], ["M9", 32.16, 158.35], ["M9", 32.16, 162.35], ["M9", 32.16, 166.35], ["M9", 32.16, 170.35],
-       ["M9", 82.16, 4.35], ["M9", 82.16, 8.35], ["M9", 82.16, 12.35], ["M9", 82.16, 16.35], ["M9", 82.16, 20.35],
-       ["M9", 82.16, 54.35], ["M9", 82.16, 58.35], ["M9", 82.16, 62.35], ["M9", 82.16, 66.35], ["M9", 82.16, 70.35],
-       ["M9", 82.16, 104.35], ["M9", 82.16, 108.35], ["M9", 82.16, 112.35], ["M9", 82.16, 116.35], ["M9", 82.16, 120.35],
-       ["M9", 82.16, 154.35], ["M9", 82.16, 158.35], ["M9", 82.16, 162.35], ["M9", 82.16, 166.35], ["M9", 82.16, 170.35],
-       ["M9", 132.16, 4.35], ["M9", 132.16, 8.35], ["M9", 132.16, 12.35], ["M9", 132.16, 16.35], ["M9", 132.16, 20.35],
-       ["M9", 132.16, 54.35], ["M9", 132.16, 58.35], ["M9", 132.16, 62.35], ["M9", 132.16, 66.35], ["M9", 132.16, 70.35],
-       ["M9", 132.16, 104.35], ["M9", 132.16, 108.35], ["M9", 132.16, 112.35], ["M9", 132.16, 116.35], ["M9", 132.16, 120.35],
-       ["M9", 132.16, 154.35], ["M9", 132.16, 158.35], ["M9", 132.16, 162.35], ["M9", 132.16, 166.35], ["M9", 132.16, 170.35],
-       ["M9", 182.16, 4.35], ["M9", 182.16, 8.35], ["M9", 182.16, 12.35], ["M9", 182.16, 16.35], ["M9", 182.16, 20.35],
-       ["M9", 182.16, 54.35], ["M9", 182.16, 58.35], ["M9", 182.16, 62.35], ["M9", 182.16, 66.35], ["M9", 182.16, 70.35],
-       ["M9", 182.16, 104.35], ["M9", 182.16, 108.35], ["M9", 182.16, 112.35], ["M9", 182.16, 116.35], ["M9", 182.16, 120.35],
-       ["M9", 182.16, 154.35], ["M9", 182.16, 158.35], ["M9", 182.16, 162.35], ["M9", 182.16, 166.35], ["M9", 182.16, 170.35],
-       ["M9", 232.16, 4.35], ["M9", 232.16, 8.35], ["M9", 232.16, 12.35], ["M9", 232.16, 16.35], ["M9", 232.16, 20.35],
-       ["M9", 232.16, 54.35], ["M9", 232.16, 58.35], ["M9", 232.16, 62.35], ["M9", 232.16, 66.35], ["M9", 232.16, 70.35],
-       ["M9", 232.16, 104.35], ["M9", 232.16, 108.35], ["M9", 232.16, 112.35], ["M9", 232.16, 116.35], ["M9", 232.16, 120.35],
-       ["M9", 232.16, 154.35], ["M9", 232.16, 158.35], ["M9", 232.16, 162.35], ["M9", 232.16, 166.35], ["M9", 232.16, 170.35],
-   ]
-   sources.VSS = [
-       ["M9", 7.16, 29.35], ["M9", 7.16, 33.35], ["M9", 7.16, 37.35], ["M9", 7.16, 41.35], ["M9", 7.16, 45.35],
-       ["M9", 7.16, 79.35], ["M9", 7.16, 83.35], ["M9", 7.16, 87.35], ["M9", 7.16, 91.35], ["M9", 7.16, 95.35],
-       ["M9", 7.16, 129.35], ["M9", 7.16, 133.35], ["M9", 7.16, 137.35], ["M9", 7.16, 141.35], ["M9", 7.16, 145.35],
-       ["M9", 57.16, 29.35], ["M9", 57.16, 33.35], ["M9", 57.16, 37.35], ["M9", 57.16, 41.35], ["M9", 57.16, 45.35],
-       ["M9", 57.16, 79.35], ["M9", 57.16, 83.35], ["M9", 57.16, 87.35], ["M9", 57.16, 91.35], ["M9", 57.16, 95.35],
-       ["M9", 57.16, 129.35], ["M9", 57.16, 133.35], ["M9", 57.16, 137.35], ["M9", 57.16, 141.35], ["M9", 57.16, 145.35],
-       ["M9", 107.16, 29.35], ["M9", 107.16, 33.35], ["M9", 107.16, 37.35], ["M9", 107.16, 41.35], ["M9", 107.16, 45.35],
-       ["M9", 107.16, 79.35], ["M9", 107.16, 83.35], ["M9", 107.16, 87.35], ["M9", 107.16, 91.35], ["M9", 107.16, 95.35],
-       ["M9", 107.16, 129.35], ["M9", 107.16, 133.35], ["M9", 107.16, 137.35], ["M9", 107.16, 141.35], ["M9", 107.16, 145.35],
-       ["M9", 157.16, 29.35], ["M9", 157.16, 33.35], ["M9", 157.16, 37.35], ["M9", 157.16, 41.35], ["M9", 157.16, 45.35],
-       ["M9", 157.16, 79.35], ["M9", 157.16, 83.35], ["M9", 157.16, 87.35], ["M9", 157.16, 91.35], ["M9", 157.16, 95.35],
-       ["M9", 157.16, 129.35], ["M9", 157.16, 133.35], ["M9", 157.16, 137.35], ["M9", 157.16, 141.35], ["M9", 157.16, 145.35],
-       ["M9", 207.16, 29.35], ["M9", 207.16, 33.35], ["M9", 207.16, 37.35], ["M9", 207.16, 41.35], ["M9", 207.16, 45.35],
-       ["M9", 207.16, 79.35], ["M9", 207.16, 83.35], ["M9", 207.16, 87.35], ["M9", 207.16, 91.35], ["M9", 207.16, 95.35],
-       ["M9", 207.16, 129.35], ["M9", 207.16, 133.35], ["M9", 207.16, 137.35], ["M9", 207.16, 141.35], ["M9", 207.16, 145.35],
-       ["M9", 257.16, 29.35], ["M9", 257.16, 33.35], ["M9", 257.16, 37.35], ["M9", 257.16, 41.35], ["M9", 257.16, 45.35],
-       ["M9", 257.16, 79.35], ["M9", 257.16, 83.35], ["M9", 257.16, 87.35], ["M9", 257.16, 91.35], ["M9", 257.16, 95.35],
-       ["M9", 257.16, 129.35], ["M9", 257.16, 133.35], ["M9", 257.16, 137.35], ["M9", 257.16, 141.35], ["M9", 257.16, 145.35],
-   ]
-
-The placement stage writes the same points and runs a drop analysis on the
-placed design, with the default switching activity and the macros at 2.0 mW
-a bank and 1.0 mW for each other macro. It read 91 mW in total, and a worst
-drop of 10.8 mV (1.71%) on VDD and 10.6 mV (1.69%) on VSS, about 0.75% on
-average. The worst points are the aligner's clock gates at the east end of
-the band. This is an estimate on typical-only macro models and before the
-clock tree, and the sign-off analysis with the workload's activity is the one
-that counts against the 2% limit.
+The placement stage runs a drop analysis on the placed design from these
+points. Each macro draws the specification's power plus its own Liberty power
+at the workload, 5.1 mW a bank and 7.0 mW a register file, which is what the
+sign-off analysis adds up. On layout 5 it read 153 mW in total, and a worst
+drop of 8.5 mV (1.35%) on VDD and 9.2 mV (1.46%) on VSS, 0.46% and 0.55% on
+average. The worst points are the refill buffers in the north-west corner,
+followed by the cells beside the tag arrays on VDD and the south bank row on VSS. This is an
+estimate with the default switching activity and typical-only macro models,
+made before the clock tree is built. The sign-off analysis with the
+workload's activity is the one that counts against the 2% limit.
 
 Scan chains
 -----------
@@ -300,8 +286,8 @@ The floorplan stage replaces every DFFHQNx\ *n* by SDFHx\ *n* of the same
 threshold voltage before the die is sized. After the first global placement
 the flops are split by clock domain, tracing each clock pin back through
 buffers and clock gates to ``clk`` or ``lite_clk``. The 16 chains are shared
-out one at a time to the domain whose chains are longest, which gives 14
-chains on ``clk`` and 2 on ``lite_clk``.
+out one at a time to the domain whose chains are longest, which gives 13
+chains on ``clk`` and 3 on ``lite_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +297,13 @@ chains on ``clk`` and 2 on ``lite_clk``.
      - Chains
      - Length
    * - ``clk``
-     - 21,273
-     - 14
-     - 1,519 or 1,520
+     - 16,542
+     - 13
+     - 1,272 or 1,273
    * - ``lite_clk``
-     - 2,705
-     - 2
-     - 1,352 or 1,353
+     - 2,707
+     - 3
+     - 902 or 903
 
 Each domain is cut into vertical strips of equal count, one a chain. A chain
 runs up the west half of its strip and back down the east half in 5.4 um
@@ -346,14 +332,18 @@ Checks
 ``flow/check_floorplan.tcl`` holds the placed design and
 ``flow/settings.tcl`` to the figures above: starting utilization within 0.5
 points of 56% with scan flops, die aspect 1.5, core inside the die, macro
-orientations and rows, equal x for both parities, channel widths, keep-outs,
-pin edges and order, all supply pins on M8 and M9, routing layers within M1
-to M7, and 16 chains from ``scan_in`` to ``scan_out`` within one clock
+orientations and rows, the start of the bank array (22% to 30% across the
+core), equal x for both parities, channel widths, keep-outs, pin edges and
+order, all supply pins on M8 and M9, routing layers within M1 to M7, and 16
+chains from ``scan_in`` to ``scan_out`` within one clock
 domain, balanced, covering every scan flop and ending on no synchronizer's
 first stage.
 
 Placed timing at the slow corner with scan flops, clock gates, 5% OCV and
-27 ps of uncertainty, with ideal clocks, gave a worst slack of -9.8 ps on
-one path in the transform evaluator's divider. We hold placed timing within
-5% of the period (45 ps). Routing, the clock tree and the sign-off drop analysis have not
-been run on this floorplan yet.
+27 ps of uncertainty, with ideal clocks, gave a worst slack of -3.8 ps on
+layout 5. The path is the divider's remainder update in the transform
+evaluator, from ``u_xform.numerator[0]`` to ``u_xform.remainder[45]``, after
+the divider's 24-bit low difference was split into two halves in the RTL.
+This is within 5% of the period (45 ps), which is what we hold placed timing
+to. The routed results and the sign-off figures are in the run records in
+``runs/``.

@@ -388,6 +388,12 @@ Sizes and margins
    * - Output port slack for ``win_ready``
      - 562 ps
      - 909 - 320 - 27 ps to the output register enables
+   * - ``LOOKAHEAD``
+     - 8 records
+     - the four-camera traffic fills 3, so the lowest accepted value
+   * - Cells after synthesis
+     - 44,104, of which 19,249 registers
+     - at ``LOOKAHEAD`` = 8; the plan's 48,000 assumed 16 records
 
 Unit interfaces
 ---------------
@@ -478,3 +484,10 @@ A drain is accepted in a cycle in which the sequencer does not read its bank.
 The signals between ``swf_seq``, ``swf_banks`` and ``swf_align`` that carry a
 beat's column order, byte shift, last flag and buffer credit are internal to
 the row read.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 79f0383. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review or a failing test, and its commit
+states that reason.
