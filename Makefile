@@ -10,7 +10,7 @@ SDC := constraints/swf_func.sdc constraints/swf_ports.sdc
 BENCH := tb/swf_tb.sv tb/swf_ref_model.sv tb/swf_dram_model.sv
 SIM_MODELS := macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v tb/models/fakeram_256x64.v \
               tb/models/ICGx1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
-TESTS := workload cameras dram stalls swaps registers core_reset lite_reset edges protocol random
+TESTS := workload cameras dram stalls swaps registers core_reset lite_reset edges protocol random capacity
 
 # A stage runs again when the content of its inputs changes, not their dates, because a
 # fresh checkout gives every file a new date while build/ is kept.
