@@ -1,4 +1,5 @@
-THREADS ?= 4
+# The layout tools repeat a run exactly only at the same thread count, so it is fixed here.
+THREADS ?= 8
 
 # SYNTHESIS
 # $(call synthesize,OUT_DIR,SDC,RTL_FILES) writes OUT_DIR/swf_top.v, the stages for the
