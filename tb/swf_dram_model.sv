@@ -1,12 +1,11 @@
 `timescale 1ns/1ps
 
-module swf_dram_model #(
-    parameter int LATENCY = 275
-) (
+module swf_dram_model (
     input  wire          clk,
     input  wire          rst_n,
 
     // BEHAVIOUR
+    input  int unsigned  round_trip,           // cycles from the address handshake to the first beat
     input  wire [7:0]    arready_gap_percent,
     input  wire [7:0]    rvalid_gap_percent,
     input  wire          out_of_order,
@@ -40,6 +39,9 @@ module swf_dram_model #(
     output int unsigned  peak_outstanding,
     output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
     output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
+    output int unsigned  reordered_reads,      // reads started ahead of an older one
+    output int unsigned  arready_gaps,
+    output int unsigned  rvalid_gaps,
     output int unsigned  protocol_errors
 );
 
@@ -116,6 +118,24 @@ module swf_dram_model #(
         return choice;
     endfunction
 
+    function automatic bit read_waiting();
+        for (int i = 0; i < 16; i++) begin
+            if (busy[i] && cycle >= first_cycle[i]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit older_waiting(int choice);
+        for (int i = 0; i < 16; i++) begin
+            if (busy[i] && sent[i] == 0 && issue_order[i] < issue_order[choice]) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // Valid and ready fall with the reset port itself, as AXI asks of a slave.
     assign arready = arready_q & rst_n;
     assign rvalid = rvalid_q & rst_n;
@@ -176,7 +196,7 @@ module swf_dram_model #(
                     address[arid] = araddr;
                     beats[arid] = int'(arlen) + 1;
                     sent[arid] = 0;
-                    first_cycle[arid] = cycle + LATENCY - 1;
+                    first_cycle[arid] = cycle + longint'(round_trip) - 1;
                     issue_order[arid] = issued;
                     issued++;
                     outstanding++;
@@ -213,6 +233,9 @@ module swf_dram_model #(
 
             // NEXT BEAT
             next_arready = !chance_percent(int'(arready_gap_percent));
+            if (!next_arready) begin
+                arready_gaps++;
+            end
             if (stray_request) begin
                 stray_pending = 1'b1;
             end
@@ -244,10 +267,17 @@ module swf_dram_model #(
                     end
                 end
 
-                if (choice < 0 && !chance_percent(int'(rvalid_gap_percent))) begin
+                if (choice < 0 && chance_percent(int'(rvalid_gap_percent))) begin
+                    if (read_waiting()) begin
+                        rvalid_gaps++;
+                    end
+                end else if (choice < 0) begin
                     choice = pick_read();
                     if (choice >= 0) begin
                         beat = sent[choice];
+                        if (beat == 0 && older_waiting(choice)) begin
+                            reordered_reads++;
+                        end
                         last = (beat + 1 == beats[choice]);
                         rvalid_q <= 1'b1;
                         rid <= 4'(choice);
@@ -280,6 +310,9 @@ module swf_dram_model #(
         peak_outstanding = 0;
         error_beats = 0;
         stray_beats = 0;
+        reordered_reads = 0;
+        arready_gaps = 0;
+        rvalid_gaps = 0;
         protocol_errors = 0;
         arready_q = 1'b0;
         rvalid_q = 1'b0;

@@ -112,6 +112,7 @@ module swf_tb;
     );
 
     // MEMORY SYSTEM
+    int unsigned round_trip;
     logic [7:0]  arready_gap_percent;
     logic [7:0]  rvalid_gap_percent;
     logic        out_of_order;
@@ -126,11 +127,15 @@ module swf_tb;
     int unsigned peak_outstanding;
     int unsigned error_beats;
     int unsigned stray_beats;
+    int unsigned reordered_reads;
+    int unsigned arready_gaps;
+    int unsigned rvalid_gaps;
     int unsigned dram_protocol_errors;
 
     swf_dram_model u_dram (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .round_trip            (round_trip),
         .arready_gap_percent   (arready_gap_percent),
         .rvalid_gap_percent    (rvalid_gap_percent),
         .out_of_order          (out_of_order),
@@ -158,6 +163,9 @@ module swf_tb;
         .peak_outstanding      (peak_outstanding),
         .error_beats           (error_beats),
         .stray_beats           (stray_beats),
+        .reordered_reads       (reordered_reads),
+        .arready_gaps          (arready_gaps),
+        .rvalid_gaps           (rvalid_gaps),
         .protocol_errors       (dram_protocol_errors)
     );
 
@@ -200,8 +208,21 @@ module swf_tb;
 
     task automatic finish_run();
         errors += int'(dram_protocol_errors);
+
+        // memory behaviour that the run asked for
+        if (out_of_order && reordered_reads == 0) begin
+            errors++;
+            $display("BENCH ERROR: bench setup: no read returned ahead of an older one");
+        end
+        if (arready_gap_percent != 0 && arready_gaps == 0 || rvalid_gap_percent != 0 && rvalid_gaps == 0) begin
+            errors++;
+            $display("BENCH ERROR: bench setup: no gap on arready or rvalid");
+        end
+
         $display("%s: %0d windows checked, %0d reads, %0d beats with a bad response or rlast, %0d stray beats, %0d cycles",
                  test_name, windows_checked, reads_total, total_error_beats, total_stray_beats, cycle);
+        $display("%s: round trip %0d cycles, %0d reads out of order, %0d arready gaps, %0d rvalid gaps with data waiting",
+                 test_name, round_trip, reordered_reads, arready_gaps, rvalid_gaps);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -831,11 +852,15 @@ module swf_tb;
         end
     endtask
 
-    task automatic wait_reads_settle();
+    // The reads have settled when none was issued or outstanding for a round
+    // trip and 125 cycles more. A limit above zero ends the wait earlier.
+    task automatic wait_reads_settle(input int limit = 0);
         int unsigned reads;
         int          still;
+        longint      start;
         still = 0;
-        while (still < 400) begin
+        start = cycle;
+        while (still < int'(round_trip) + 125 && (limit == 0 || cycle - start < limit)) begin
             reads = reads_total;
             @(posedge clk);
             still = (reads == reads_total && reads_outstanding == 0) ? still + 1 : 0;
@@ -1078,6 +1103,7 @@ module swf_tb;
     task automatic test_stalls();
         logic [31:0] data;
         logic [1:0]  response;
+        round_trip = 48;
         win_ready_percent = 55;
         arready_gap_percent = 8'd35;
         rvalid_gap_percent = 8'd35;
@@ -1144,6 +1170,8 @@ module swf_tb;
         int block_x;
         int block_y;
 
+        // A fill of the last miss must still land after the frame-start sweep.
+        round_trip = 128;
         for (int slot = 0; slot < 8; slot++) begin
             configure_slot(slot, slot % 4);
         end
@@ -1165,7 +1193,7 @@ module swf_tb;
         push_request(0, 32, 10, 1'b1);
         push_request(1, 32, 10);
         push_request(0, 31, 10);
-        wait_cycles(2500);
+        wait_reads_settle(2500);
         win_ready_hold_low = 1'b0;
         wait_windows();
 
@@ -1314,6 +1342,7 @@ module swf_tb;
         logic [1:0]  response;
         logic [11:0] address;
 
+        round_trip = 48;
         check_all_registers();
 
         // every slot register, full words and then single bytes
@@ -1613,6 +1642,7 @@ module swf_tb;
         logic [31:0] data;
         logic [1:0]  response;
 
+        round_trip = 48;
         configure_slot(0, 1);
         configure_slot(1, 0);
         configure_slot(2, 2);
@@ -1673,6 +1703,7 @@ module swf_tb;
         int last_x;
         int last_y;
 
+        round_trip = 48;
         sets = '{0, 11, 4, 10, 5, 6, 7, 9};
         sizes = '{'{128, 80}, '{640, 480}, '{3840, 2160}, '{1920, 1080},
                   '{3840, 2160}, '{3840, 2160}, '{3840, 2160}, '{1280, 720}};
@@ -1727,7 +1758,7 @@ module swf_tb;
             push_request(0, block, 10);
             push_request(1, block, 10);
         end
-        wait_cycles(3000);
+        wait_reads_settle(3000);
         win_ready_hold_low = 1'b0;
         wait_windows();
 
@@ -1737,7 +1768,7 @@ module swf_tb;
             push_request(4, 20 + block, 50, block == 0);
             push_request(5, 20 + block, 50);
         end
-        wait_cycles(6000);
+        wait_reads_settle(6000);
         win_ready_hold_low = 1'b0;
         wait_windows();
 
@@ -1751,7 +1782,7 @@ module swf_tb;
             win_ready_hold_low = (i % 2 == 1);
             push_request(2, first_x, 4 + 8 * i);
             push_request(2, second_x, 4 + 8 * i);
-            wait_cycles(2000);
+            wait_reads_settle(2000);
             win_ready_hold_low = 1'b0;
             wait_windows();
         end
@@ -1880,6 +1911,7 @@ module swf_tb;
         int       way;
         bit [7:0] ways_done;
 
+        round_trip = 48;
         for (int slot = 0; slot < 8; slot += 2) begin
             write_slot(slot, shift_slot(slot_base(slot), -16, -40));
         end
@@ -1987,6 +2019,7 @@ module swf_tb;
         int block_x [4];
         int block_y [4];
 
+        round_trip = 48;
         out_of_order = 1'b1;
         interleave = seed[0];
         win_ready_percent = 80;
@@ -2071,6 +2104,7 @@ module swf_tb;
         stray_per_mille = 10'd0;
         stray_request = 1'b0;
         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
+        round_trip = 275;
         core_sync1 = 1'b1;
         core_sync2 = 1'b1;
         core_sync3 = 1'b1;
