@@ -63,7 +63,9 @@ those of the full sign-off run on layout 5 (RTL of commit 79f0383) and of
      - A second bypass from the write that landed at the edge that started
        P1. The sweep runs through the same pipeline.
      - Murphi tag-pipeline model, no error; RTL assertion on duplicate
-       tags, never fired; ``swaps`` (frame start right after a miss), passes
+       tags, which holds in every run of ``make sim`` (the sign-off bench
+       build leaves assertions out); ``swaps`` (frame start right after a
+       miss), passes
    * - DR-6
      - After ``rst_n`` with 16 reads outstanding, the first new miss reuses
        ID 0 and the old read's beats fill the new tile.
