@@ -131,6 +131,14 @@ every check that it ran, and the drop is now within the limit::
      - 119.3 mW
      - 119.2 mW
 
+The clock tree of layout 5 (clock tree stage report, slow corner) brings the
+16,574 ``clk`` registers in at a mean of 290.5 ps (1% to 99%: 277.0 to
+321.6 ps) and the 2,707 ``lite_clk`` registers at 289.5 ps, three delay
+buffers at the ``lite_clk`` root balancing the two. Every macro clock pin
+arrives ahead of the mean register arrival, as the plan sets out: the banks
+by 21 to 83 ps, the tag arrays by 46 to 55 ps and the refill buffers by 32 to
+36 ps.
+
 The drop figures rest on the macros' typical-only models and the
 specification's macro power, so they are estimates. Hold at the fast corner is
 positive but thin. The whole sign-off run on layout 5 is recorded in
