@@ -143,3 +143,29 @@ The drop figures rest on the macros' typical-only models and the
 specification's macro power, so they are estimates. Hold at the fast corner is
 positive but thin. The whole sign-off run on layout 5 is recorded in
 ``runs/signoff.csv``.
+
+Clean checkout
+--------------
+
+``make signoff`` ran on a fresh clone of commit e43b3be with no ``build/``
+folder, so it synthesized, laid out and streamed the block, drew the
+pictures, ran the project's own checks and then the whole sign-off run. It
+took 40 min 21 s of wall time at 958% CPU on this machine, and the largest
+single process used 9.7 GB. The flow to GDS is about 2.5 minutes of that.
+The layout equalled layout 5: the record check found all 19 recorded figures
+within 2% of ``runs/signoff.csv``. The own checks passed::
+
+    scan shift PASS: 16 chains, 1433 cycles at 10.0 ns
+    four state PASS
+    targets: all 4 met
+    0 failed
+    SIGNOFF PASS swf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock check had nothing to compare in that clone. The bench change of
+commit 594858f (round trips set by each run) came after it, so the lock,
+design, bench, gate-level, coverage and mutant checks were run again in the
+project's checkout on layout 5 with that bench. All passed, with the same
+figures: 320 and 543.21 cycles a window, 3 records, lines 100% and branches
+98.4%, mutants 30 of 30 and 20 of 20. Its bench runs took 74 s in all, above
+the 40 s that the bench check notes.
+
