@@ -187,7 +187,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_design
 set cts_setup_margin 20
-set cts_hold_margin 2
+set cts_hold_margin 8
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

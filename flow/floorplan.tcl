@@ -21,8 +21,8 @@ set dbu [$block getDbUnitsPerMicron]
 scan_swap_flops
 
 # DIE AND CORE
-# The core is sized on the netlist with its scan flops and macros. The row count is the one
-# whose die, an exact 3:2 rectangle, comes nearest the starting utilization.
+# The outline comes from the settings. The starting utilization is measured on this netlist,
+# with its scan flops and macros, and the floorplan check holds it to the target.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,26 +43,13 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 
-set best_miss 1.0
-for {set rows 200} {$rows < 2000} {incr rows} {
-    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-    set die_width [expr {$die_aspect * $die_height}]
-    set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
-    set core_area [expr {$rows * $row_height * $sites * $site_width}]
-    set miss [expr {abs(($cell_area + $macro_area) / $core_area - $utilization)}]
-    if {$miss < $best_miss} {
-        set best_miss $miss
-        set core_rows $rows
-        set core_sites $sites
-    }
-}
-
-set die_height [expr {round(($core_rows * $row_height + 2 * $core_margin) * $dbu) / double($dbu)}]
-set die_width [expr {round($die_aspect * $die_height * $dbu) / double($dbu)}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
+if {$core_x1 + $core_margin > $die_width + 1e-6 || $core_y1 + $core_margin > $die_height + 1e-6} {
+    error "core $core_x1 x $core_y1 does not fit the die $die_width x $die_height"
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

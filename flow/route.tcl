@@ -61,8 +61,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is repaired to 10 ps on global-route parasitics. At 3 ps, scan links between neighbouring
+# flops on different gated branches, bank write data and a few request inputs came out at 2.4 to
+# 7 ps at the fast corner after extraction, which leaves an ECO's rerouting no room.
 set route_setup_margin 10
-set route_hold_margin 3
+set route_hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

@@ -2,6 +2,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set build_dir [file join $root_dir build swf]
+if {[info exists ::env(SWF_BUILD_DIR)]} {
+    set build_dir [file normalize $::env(SWF_BUILD_DIR)]
+}
 set design swf_top
 
 if {[info exists ::env(PLATFORM_DIR)]} {
@@ -57,6 +60,14 @@ set site asap7sc7p5t
 set utilization 0.56          ;# standard cells with scan flops, and macros, over the core
 set die_aspect 1.5            ;# width over height, exact
 set core_margin 2.16          ;# 8 rows, 40 sites
+
+# The outline was sized at RTL freeze, from the first synthesis with LOOKAHEAD chosen, as the
+# 3:2 die whose core comes nearest 56%. It is fixed from then on, so that no netlist change
+# moves the outline, the pins or the hand-off LEF.
+set core_rows 599
+set core_sites 4532
+set die_width 249.075
+set die_height 166.050
 set macro_halo 1.0
 set row_min_width 14.0        ;# shorter row pieces beside macros get no tap
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -88,3 +88,9 @@ Records
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``
+
+Continuous integration
+----------------------
+
+CI runs ``make ci`` on every landing and aims at 20 minutes. The last CI run,
+on the landing of commit 35e7160, passed in 875 s (14 min 35 s).

@@ -75,3 +75,12 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+[[goal]]
+figure = "die_area_um2"
+min = 41300
+max = 41360
+
+[[goal]]
+figure = "bench_camera_cycles_per_window"
+max = 561
