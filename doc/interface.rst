@@ -298,3 +298,54 @@ Resets
   counters are not cleared.
 - Each reset takes effect two cycles of its own clock after the port falls and
   ends two cycles after it rises. Both clocks must run during a reset.
+
+Unpadded pictures (level ``swf_eco``)
+-------------------------------------
+
+The late change reads reference pictures stored without padding. Ports,
+register offsets, fields and reset values stay as above. What changes is
+listed here, and everything else holds as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or behaviour
+     - Base
+     - After the change
+   * - ``BASE_LO``, ``BASE_HI``
+     - address of padded tile (0, 0)
+     - address of tile (0, 0) of the stored picture, 64-byte aligned
+   * - ``PITCH``
+     - bytes of one padded tile row
+     - bytes of one tile row of the stored picture, at least ``8 W``
+   * - ``WIDTH``, ``HEIGHT``
+     - picture size, used for the window clamp
+     - also the edges at which tiles are clamped and pixels replicated
+   * - tile reads
+     - any tile of the padded picture
+     - only tiles of the stored picture, at
+       ``BASE + ty PITCH + 64 tx`` with ``0 <= tx < W/8`` and
+       ``0 <= ty < H/8``
+   * - window pixels outside the picture
+     - the padding as stored
+     - the nearest edge pixel of the picture
+   * - ``ID``
+     - ``0x53570100``
+     - ``0x53570101``
+
+A window beat holds the pixels of the padded coordinates given under Search
+windows. Where such a pixel lies outside the picture, it takes the value of
+the picture pixel at the clamped column ``max(min(x, W + 63), 64)`` and
+clamped row ``max(min(y, H + 63), 64)``. A window therefore equals the base
+design's window on the picture padded by edge replication. This holds for
+windows that cross any edge or corner, at any rotation of the homography, and
+at the limits of the window clamp (``px`` from 0 to ``W``, ``py`` from 0 to
+``H + 48``).
+
+Firmware writes each slot's ``BASE``, ``PITCH``, ``WIDTH`` and ``HEIGHT`` for
+the stored picture before it commits the slot, as in the base. The memory
+system may answer a read outside the stored picture with an error, and the
+block never issues one. Cameras may have pictures of different sizes, and
+each window is clamped at its own picture's edges. ``WIDTH`` runs from 128 to
+3840 and ``HEIGHT`` from 80 to 2160. A request to a slot that was never
+swapped in after ``rst_n`` (size 0) reads only the tile at ``BASE``.

@@ -109,9 +109,9 @@ the next request is evaluated while the predictor walks the previous window.
 Window placement
 ----------------
 
-Reference pictures are stored with 64 pixels of padding on each side, so a
-picture of ``W x H`` pixels spans ``-64`` to ``W + 63`` in x. Window
-positions are given in padded coordinates ``p = picture coordinate + 64``.
+In the base design, reference pictures are stored with 64 pixels of padding
+on each side, so a picture of ``W x H`` pixels spans ``-64`` to ``W + 63`` in
+x. Window positions are given in padded coordinates ``p = picture coordinate + 64``.
 ``W`` and ``H`` are multiples of 8, from 128 x 80 to 3840 x 2160.
 
 - ``px = clamp(xw, 0, W)`` (the window's left column, padded; the origin
@@ -484,6 +484,111 @@ A drain is accepted in a cycle in which the sequencer does not read its bank.
 The signals between ``swf_seq``, ``swf_banks`` and ``swf_align`` that carry a
 beat's column order, byte shift, last flag and buffer credit are internal to
 the row read.
+
+Late change: unpadded pictures
+------------------------------
+
+After closure the SoC stops padding its reference pictures, to save DRAM
+bandwidth. The change (level ``swf_eco``) clamps tile addresses at the picture
+edge and replicates edge pixels in the aligner, for windows that cross any
+edge at any rotation. Outline, pins, pin order and every target stay as they
+are. The base behaviour above stays as it was built, and the change is a
+patch in ``eco/`` on a copy of the RTL and bench.
+
+Inside the block every coordinate stays padded, and the evaluator's window
+clamp is unchanged, so windows reach as far outside the picture as before.
+The picture occupies padded columns 64 to ``W + 63`` and rows 64 to
+``H + 63``, that is tile columns 8 to ``XL = W/8 + 7`` and tile rows 8 to
+``YL = H/8 + 7``. A window of the changed design equals the base design's
+window on the same picture padded by edge replication, 64 pixels on each
+side.
+
+Walk and tags
+^^^^^^^^^^^^^
+
+The predictor walks every position of the window in the base order, and looks
+up the clamped tile ``tx' = max(min(tx, XL), 8)``, ``ty' = max(min(ty, YL),
+8)``. The lower bound is applied last, so that a slot with no picture size
+(all zero after ``rst_n``) reads tile (0, 0) at ``BASE`` and never below it. Set, tag and address all come from ``(tx', ty')``, and the way goes into
+the way map at the unclamped index ``(ty - ty0, tx - tx0)``, so every way map
+entry is written. One tile can now stand at many positions of a window, up to
+9 by 9 at a corner, in runs of up to 9 consecutive lookups and in up to 9
+consecutive tile rows. All but the first lookup hit, through the P2 bypass,
+the landed-write bypass or the tag array. In a run of three, the third lookup
+needs both bypasses at once: the tag from the landed write of the first and
+the pin from the second in P2, which as a hit writes no tag. The bypasses
+therefore merge way by way and field by field: a way's tag and valid bit come
+from the newest tag write to that way (P2, else the landed write, else the
+array), and its pin is set by either. The tag pipeline has no new stall or
+bypass, and no set holds two valid ways with one tag. The tag-pipeline model
+checks runs of repeated tiles, and the frame-start sweep followed by a repeat.
+
+The predictor registers ``XL`` and ``YL`` when it accepts a window, and the
+window record carries the picture's width and height to the sequencer, because
+the evaluator presents the next window's slot as soon as a window is accepted.
+Windows of cameras with different picture sizes are therefore clamped each at
+their own edges.
+
+Refill reads
+^^^^^^^^^^^^
+
+``BASE`` is the byte address of tile (0, 0) of the stored picture, and
+``PITCH`` the bytes of one of its tile rows (at least ``8 W``, 64-byte
+aligned). Clamped tile ``(tx', ty')`` is read at::
+
+    BASE + (ty' - 8) PITCH + 64 (tx' - 8)
+
+so every read lies inside the stored picture. Two consecutive misses pair into
+one read under the base rule, applied to clamped coordinates. Repeats of a
+clamped tile hit, so no pair passes the picture's east edge, and the 4 KB rule
+is unchanged.
+
+Row read
+^^^^^^^^
+
+Window row ``y`` is padded row ``Y = py + y``, and its clamped row is
+``Y' = max(min(Y, H + 63), 64)``. The sequencer reads way map row
+``(Y >> 3) - ty0``, which holds the ways of the clamped tile row, and uses
+parity ``Y'[0]``, word address bits ``Y'[2:1]`` and set row from ``Y' >> 3``.
+
+Lane ``i`` of beat ``k`` covers window tile column ``j = 4k + i``, tile column
+``tx = tx0 + j``. It reads bank column ``(tx'[2:0] + 2 ref[0]) mod 8`` at
+``{set row of (tx', ty'), way of map entry j, Y'[2:1]}``. The lanes of a beat
+name at most five consecutive real tiles, so two lanes never need different
+tiles of one bank column, and lanes that name one clamped tile share its bank
+read. A beat wholly west of the picture reads only the edge tile's column.
+
+The lane rotate (cycle 4) selects each lane's own bank column, because the
+single rotation of the base no longer holds at an edge, and replicates in the
+same cycle: a lane with ``tx < 8`` shows byte 0 of its word in all 8 bytes,
+and a lane with ``tx > XL`` shows byte 7. The byte shift of cycle 5 is
+unchanged. The sequencer's beat register and the bank pipeline carry a 3-bit
+bank column and the two replicate flags of each lane in place of the base's
+one-hot first column.
+
+The row read still takes exactly 5 cycles from issued address to registered
+output, the skid buffer and its 7 credits are unchanged, and a hit stream
+still gives 320 cycles a window.
+
+Drain near the top and bottom edges
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Rows above the picture all read parity 0 and rows below it parity 1, for up to
+64 rows (256 cycles) of a window. Reads win, so a drain into that parity can
+wait that long, and a later window whose fills are behind it starts late. The
+current window never waits on the drain, because its fills are done before it
+starts. With ``px mod 8`` not 0, two bank columns are read in every beat of a
+row, so one stalled drain holds its whole parity. The four-camera run on
+unpadded pictures includes windows at the top and bottom edges and must stay
+within 561 cycles a window.
+
+Identification
+^^^^^^^^^^^^^^
+
+``BASE`` and ``PITCH`` change meaning, so the ``ID`` register of the changed
+design reads ``0x53570101``. Firmware checks the version before it programs a
+slot. ``WIDTH`` is at most 3840 and ``HEIGHT`` at most 2160 in both designs;
+larger values are not supported.
 
 RTL freeze
 ----------
