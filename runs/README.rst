@@ -63,10 +63,20 @@ decided something is named in the last column.
      - 0
      - 11,077
      - Second pass
+   * - Layout 6
+     - GDS, full sign-off, SIGNOFF PASS
+     - +38.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,346
+     - Hold margin
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
-of commit 78b6135 and layouts 4 and 5 from that of commit 79f0383. Layout 5's
-grid is that of commit b960946.
+of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's
+grid is that of commit b960946. Layout 6 is the base's fixed outline with the
+hold margins of commit 64ecfd9.
 
 Records
 -------
@@ -85,6 +95,9 @@ Records
    * - ``second_pass.rst``
      - the divider split, the M7 straps and the wider mesh that cleared the
        DRC and drop failures
+   * - ``hold_margin.rst``
+     - the hold repair margins that took the worst FF hold from +2.4 to
+       +8.2 ps before the change
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``

@@ -2,17 +2,17 @@ name,figure,value
 swf,bench_camera_cycles_per_window,543.21
 swf,bench_cycles_per_window,320
 swf,bench_lookahead_occupancy,3
-swf,cell_area_um2,11077.2
+swf,cell_area_um2,11345.6
 swf,core_area_um2,39579.9
 swf,die_area_um2,41358.9
 swf,die_aspect,1.5
 swf,excepted_endpoints,10470
 swf,exceptions,8
-swf,hold_slack_ns,0.00244
+swf,hold_slack_ns,0.008211
 swf,max_delays_ns,10.909
 swf,period_ns,0.909
-swf,power_mw,119.187
-swf,setup_slack_ns,0.054812
+swf,power_mw,119.162
+swf,setup_slack_ns,0.038425
 swf,synth_cells,44084
 swf,timed_endpoints,83194
-swf,wire_length_um,573673
+swf,wire_length_um,575619
