@@ -348,4 +348,5 @@ system may answer a read outside the stored picture with an error, and the
 block never issues one. Cameras may have pictures of different sizes, and
 each window is clamped at its own picture's edges. ``WIDTH`` runs from 128 to
 3840 and ``HEIGHT`` from 80 to 2160. A request to a slot that was never
-swapped in after ``rst_n`` (size 0) reads only the tile at ``BASE``.
+swapped in after ``rst_n`` (size 0) reads only the tile at ``BASE``, and
+the pixels of its window are undefined.

@@ -7,7 +7,8 @@ const
   LIVE: 2;              -- windows between walk and retire
   SEQS: 2;
   POINTERS: 4;
-  QUEUE: 1;             -- refill queue depth
+  QUEUE: 2;             -- refill queue depth
+  REPEATS: 2;           -- further lookups of a window's tile, as the edge clamp gives
   BYPASS_LANDED: true;  -- bypass of the write that landed as P1 read
   PIN_FORWARD: true;    -- P2 pins forwarded to P1
 
@@ -21,7 +22,8 @@ type
   seq_t: 0..SEQS-1;
   pointer_t: 0..POINTERS-1;
   live_t: 0..LIVE-1;
-  input_t: 0..TILES+1;
+  input_t: 0..TILES+2;
+  repeat_t: 0..REPEATS;
 
   word_t: record        -- one way of the tag array
     valid: boolean;
@@ -81,6 +83,9 @@ var
 
   sweeping: boolean;
   sweep_next: set_t;
+
+  open: boolean;                    -- the newest window may look its tile up again
+  repeats: repeat_t;
 
 -- HELPERS
 
@@ -209,9 +214,16 @@ begin
   return !busy(p0) | !p1_stall();
 end;
 
+function walking(s: stage_t): boolean;
+begin
+  return busy(s) & s.kind = lookup & s.seq = retire_ptr % SEQS;
+end;
+
+-- The oldest window retires once none of its lookups is left to walk.
 function retirable(): boolean;
 begin
-  return live() > 0 & map[0].done;
+  return live() > 0 & map[0].done & !(open & live() = 1)
+    & !walking(p0) & !walking(p1) & !walking(p2);
 end;
 
 procedure tidy(s: set_t; w: way_t);
@@ -280,6 +292,9 @@ begin
       queue := queue + 1;
     endif;
     k := index_of(p2.seq);
+    if map[k].done then
+      assert map[k].way = p2.way "repeated tile found in a second way";
+    endif;
     map[k].way := p2.way;
     map[k].done := true;
   endif;
@@ -339,8 +354,13 @@ begin
     retire_ptr := (retire_ptr + 1) % POINTERS;
   endif;
 
-  -- Walker into P0
+  -- Walker into P0. Repeats of a window's tile follow its lookup without a
+  -- gap, as the clamp makes them, and anything else closes the window.
   if !busy(p0) then
+    if input != TILES + 2 & open then
+      open := false;
+      repeats := 0;
+    endif;
     if sweeping then
       p0.kind := sweep;
       p0.set := sweep_next;
@@ -363,6 +383,19 @@ begin
       map[live()].tile := input - 1;
       map[live()].done := false;
       walk_ptr := (walk_ptr + 1) % POINTERS;
+      open := true;
+    elsif input = TILES + 2 then
+      k := live() - 1;
+      p0.kind := lookup;
+      p0.tile := map[k].tile;
+      p0.set := set_of(map[k].tile);
+      if reference_zero(map[k].tile) then
+        p0.frame := frame;
+      else
+        p0.frame := 0;
+      endif;
+      p0.seq := (walk_ptr + POINTERS - 1) % SEQS;
+      repeats := repeats + 1;
     elsif input = TILES + 1 then
       sweeping := true;
       sweep_next := 0;
@@ -399,12 +432,18 @@ begin
   undefine map;
   sweeping := false;
   undefine sweep_next;
+  open := false;
+  repeats := 0;
 end;
 
 -- CYCLE
 
--- Input 0 is a bubble, 1 to TILES look up tile input-1 as a new window, and
--- TILES+1 is a frame start for reference 0. A window makes one lookup in these
+-- Input 0 is a bubble, 1 to TILES look up tile input-1 as a new window,
+-- TILES+1 is a frame start for reference 0, and TILES+2 looks the newest
+-- window's tile up again right behind its last lookup. With two repeats the
+-- third lookup is read as the first one's write lands. Only tile 0 repeats,
+-- to keep the run inside five minutes. It shares set 0 with a tile of its own
+-- reference and one of the other, and the sweep clears it. A window makes one lookup in these
 -- sets, since its other tiles lie in sets the model leaves out.
 
 ruleset victim: way_t; input: input_t; pop: boolean; retire: boolean do
@@ -414,6 +453,7 @@ ruleset victim: way_t; input: input_t; pop: boolean; retire: boolean do
     & (pop -> queue > 0)
     & (retire -> retirable())
     & (input != 0 -> p0_free() & !sweeping)
+    & (input = TILES + 2 -> open & repeats < REPEATS & map[live() - 1].tile = 0)
     & (input >= 1 & input <= TILES -> live() < LIVE
          & (walk_ptr + POINTERS - scrub_ptr) % POINTERS < SEQS)
   ==>
