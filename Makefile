@@ -91,9 +91,14 @@ equivalence: $(BUILD)/place/swf_top.def
 	$(call check_equivalence,$(BUILD)/place/swf_top.def,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
 
 # SIMULATION
+# A run passes only when its last line is BENCH PASS, because the bench ends with $$finish either way.
+SIM_DIR ?= build/sim
 sim:
+	@mkdir -p $(SIM_DIR)
 	@for test in $(TESTS); do \
-	    $(call simulate,swf_tb,$(RTL) $(SIM_MODELS) $(BENCH),+test=$$test +seed=1) || exit 1; \
+	    $(call simulate,swf_tb,$(RTL) $(SIM_MODELS) $(BENCH),+test=$$test +seed=1) > $(SIM_DIR)/$$test.log 2>&1; \
+	    status=$$?; tail -3 $(SIM_DIR)/$$test.log; \
+	    test $$status -eq 0 && test "$$(tail -1 $(SIM_DIR)/$$test.log)" = "BENCH PASS" || exit 1; \
 	done
 
 # PROTOCOL MODELS (outside CI)
@@ -101,15 +106,46 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-ci:
-	signoff run signoff/swf.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) place check-floorplan early equivalence
+# The two levels' function checks run side by side to keep CI near 20 minutes.
+ci: eco-sources
+	signoff run signoff/swf.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci & \
+	base=$$!; \
+	signoff run signoff/swf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco; \
+	change=$$?; wait $$base && test $$change -eq 0
+	$(MAKE) place check-floorplan early equivalence eco-early
 
 # SIGN-OFF
+# The base level first, then the change on the base's final database, then the hand-off views.
 signoff: final
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/picture.tcl
 	$(MAKE) checks check-floorplan
 	signoff run signoff/swf.toml --out build/signoff/full
+	$(MAKE) eco eco-checks views
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final SWF_BUILD_DIR=build/eco openroad -no_splash -exit flow/picture.tcl
+	signoff run signoff/swf_eco.toml --out build/signoff/eco_full
+
+# LATE CHANGE
+include flow/eco.mk
+
+eco-early: $(ECO_BUILD)/synth/swf_top.v
+	signoff run signoff/swf_eco.toml --early $(ECO_BUILD)/synth/swf_top.v
+
+# The project's own checks on the changed layout and RTL.
+ECO_CHECK_VARIABLES = SCAN_NETLIST=$(ECO_BUILD)/final/swf_top.v TARGETS_DEF=$(ECO_BUILD)/final/swf_top.def \
+                      CHECKS_DIR=build/checks_eco RTL="$(ECO_RTL)"
+
+.PHONY: eco-early eco-checks eco-check-scan-shift eco-check-four-state eco-check-targets
+
+eco-checks: eco-check-scan-shift eco-check-four-state eco-check-targets
+
+eco-check-scan-shift eco-check-targets:
+	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARIABLES)
+
+eco-check-four-state: eco-sources
+	$(MAKE) check-four-state $(ECO_CHECK_VARIABLES)
+
+# HAND-OFF VIEWS
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)
