@@ -160,3 +160,96 @@ those of the full sign-off run on layout 5 (RTL of commit 79f0383) and of
      - The interface requires runs of at least 24 blocks of one camera,
        each block's references back to back.
      - ``cameras`` at that order: 543.2 cycles a window, passes
+
+Late change
+-----------
+
+The plan of the late change (specification, Late change: unpadded pictures,
+and the interface's section on unpadded pictures) was read against the
+requirements in two ways. A reading of the specification, the interface and
+the RTL of commit 79f0383 gave DR-18 to DR-22, and one reviewer who read only
+the requirements and the change's plan gave DR-23 to DR-26. Results are those
+of the change's runs named in ``runs/eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - Identity homography, 3840 x 2160, block row 67: ``py`` = 2184, and
+       tile rows 278 to 282 clamp to 277. Positions left out of the walk keep
+       an older window's ways in way map rows 5 to 9, and a row counter held
+       at 277 never retires the window.
+     - serious
+     - Every position is walked with the clamped tag, set and address, and
+       its way written at the unclamped index. Repeats hit.
+     - ``edges`` (block row 67 of 3840 x 2160, bottom corners), ``cameras`` along the south edge; pass
+   * - DR-19
+     - ``px`` = 0 after a 16-pixel pan: beats 0 and 1 hold no picture pixel,
+       and pixel 0 arrives with beat 2, too late for beat 0's output.
+     - serious
+     - A lane west of the picture reads the edge tile's bank column in its
+       own beat and shows byte 0 across the lane.
+     - ``edges`` (clamp-limit corners after a 16-pixel pan), ``workload`` across the west edge; pass
+   * - DR-20
+     - Per-byte edge selects need over 300 cells against 38 spares beside the
+       aligner, and a stage of their own lengthens the credit loop to 8
+       cycles with 7 credits (about 366 cycles a window).
+     - serious
+     - Per-lane replication folded into the lane rotate of cycle 4, on new
+       cells beside ``u_align``. Latency and credits unchanged.
+     - ``workload`` on unpadded pictures: 320 cycles a window; timing on the change's database in ``runs/eco.rst``
+   * - DR-21
+     - Camera 0 at 3840 x 2160 then camera 1 at 1920 x 1080: a clamp fed from
+       the evaluator's live size clamps camera 0's last window at camera 1's
+       edge.
+     - serious
+     - The predictor registers the last tile column and row at accept, and
+       the window record carries width and height to the sequencer.
+     - ``edges`` (3840 and 1920 windows alternating at the east edge); pass
+   * - DR-22
+     - With ``PITCH`` the padded tile row and padded rows 8 to 277 clamped,
+       row 277 of a 4K picture is read 215,040 bytes past its end.
+     - serious
+     - ``BASE`` is tile (0, 0) of the stored picture, ``PITCH`` its tile row,
+       and the padding is subtracted before the address is formed.
+     - every run: the memory model fails any read outside a stored picture (pitch 8 W + 1024, so a read past the east edge lands in no picture); pass
+   * - DR-23
+     - ``px`` = 0, three positions clamp to one tile. The third lookup needs
+       the first's landed tag and the second's pin at once; a set-level
+       "newest write wins" takes the second, a hit with no tag, misses and
+       allocates a second way with the same tag.
+     - serious
+     - The bypasses merge way by way and field by field (tag from the newest
+       tag write, pin from either), as the RTL of the base already does. The
+       plan states it, and the model checks runs of repeats.
+     - Murphi tag-pipeline model with back-to-back repeats of one tile (2.8 M states, no error; the landed-write bypass cut off is caught); the RTL assertion of one way per tile in the four-state simulator's runs; pass
+   * - DR-24
+     - After ``rst_n`` a slot has width and height 0, so ``XL`` = 7 and
+       ``min(max(tx, 8), 7)`` = 7, an address 64 bytes below ``BASE``.
+     - minor
+     - The lower bound is applied last, ``max(min(tx, XL), 8)``, so such a
+       request reads the tile at ``BASE``. Width and height above 3840 and
+       2160 are stated as unsupported.
+     - not covered by a run: the bench sends no window of a sizeless slot, because such a window's pixels are undefined
+   * - DR-25
+     - ``ID`` is unchanged while ``BASE`` and ``PITCH`` change meaning, so
+       firmware cannot tell which pitch to write (31,744 or 30,720 bytes at
+       3840).
+     - minor
+     - ``ID`` of the changed design reads ``0x53570101``.
+     - ``registers``: ``ID`` reads ``0x53570101``; pass
+   * - DR-26
+     - Above the picture with ``px mod 8`` not 0, two bank columns are read
+       in all four beats of a row for up to 256 cycles, which holds the
+       parity's whole drain and the tile slots. Estimated at about 3% of the
+       four-camera rate in edge block rows.
+     - minor
+     - The four-camera run includes windows at the top and bottom edges and
+       must stay within 561 cycles a window.
+     - ``cameras`` along the north and south edges: 453.2 cycles a window against 561; pass
