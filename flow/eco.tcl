@@ -612,15 +612,18 @@ proc clock_root {kind name} {
     return [[[find_instance $name] findITerm GCLK] getNet]
 }
 
-proc hang_clock {inst kind name} {
-    global tree_of
-    set key $kind/$name
-    if {![info exists tree_of($key)]} {
-        set tree_of($key) [tree_leaves [clock_root $kind $name]]
-    }
-    lassign [center $inst] x y
+# A leaf takes at most leaf_new_sinks new flops while the tree has a leaf with room. The lane
+# registers sit close together, and all on their nearest leaf slowed its edge to 180 ps and the
+# launch by some 100 ps.
+set leaf_new_sinks 2
+
+proc nearest_leaf {leaves x y limit} {
+    global hung
     set best ""
-    foreach net $tree_of($key) {
+    foreach net $leaves {
+        if {[info exists hung($net)] && $hung($net) >= $limit} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
@@ -633,6 +636,20 @@ proc hang_clock {inst kind name} {
             }
         }
     }
+    return $best
+}
+
+proc hang_clock {inst kind name} {
+    global tree_of hung leaf_new_sinks
+    set key $kind/$name
+    if {![info exists tree_of($key)]} {
+        set tree_of($key) [tree_leaves [clock_root $kind $name]]
+    }
+    lassign [center $inst] x y
+    set best [nearest_leaf $tree_of($key) $x $y $leaf_new_sinks]
+    if {$best eq ""} {
+        set best [nearest_leaf $tree_of($key) $x $y 1000000]
+    }
     if {$best eq ""} {
         error "eco: no clock leaf below $kind $name"
     }
@@ -641,12 +658,38 @@ proc hang_clock {inst kind name} {
         $iterm disconnect
     }
     $iterm connect $best
+    incr hung($best)
     return $best
 }
 
 foreach item $new_flops {
     lassign $item inst kind name
     hang_clock $inst $kind $name
+}
+
+# A leaf that had to take more than leaf_new_sinks new flops gets a stronger driver.
+set clock_upsized {}
+foreach net [array names hung] {
+    if {$hung($net) <= $leaf_new_sinks} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+        set stronger {BUFx12_ASAP7_75t_L}
+    } elseif {[string match ICG* $master]} {
+        set stronger {ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+    } else {
+        continue
+    }
+    foreach name $stronger {
+        set candidate [$db findMaster $name]
+        if {$candidate ne "NULL" && $name ne $master} {
+            $driver swapMaster $candidate
+            lappend clock_upsized "[$driver getName] $master -> $name ($hung($net) new flops)"
+            break
+        }
+    }
 }
 foreach item $eco_reclocked {
     lassign $item name kind source
@@ -739,7 +782,12 @@ proc unlock {locked} {
     }
 }
 
+
+# New cells start at the mean of their pins, which piles the lane and bank cones into a few
+# spots between the bank channels. Global placement with the base locked spreads them to the
+# target density before legalization.
 set locked [lock_untouched]
+global_placement -incremental -density 0.7
 detailed_placement
 unlock $locked
 check_placement
@@ -751,23 +799,43 @@ puts [format "eco: after the edits, setup %.1f ps at slow, hold %.1f ps at fast"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
     > [file join $out_dir edited_timing.rpt]
 
-# Hold is mended by a buffer ahead of each end under the margin, a few passes over. The repair
-# command would also pad the ends that meet hold narrowly, some 1,800 buffers on paths that the
-# change never touched, and stands behind this only for ends left over.
+# Hold is mended by a buffer ahead of each end under the margin, a few passes over. Ends that
+# the change reached get the full margin, and the others only a buffer when they miss. The
+# repair command would also pad every base end under the margin, some 1,900 buffers on paths
+# that the change never touched, and so runs only for misses left over.
+proc touched_end {pin} {
+    global base_master base_pins
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm] || [$iterm getNet] eq "NULL" ||
+        ![info exists base_master([[$iterm getInst] getName])]} {
+        return 1
+    }
+    set net [$iterm getNet]
+    if {![info exists base_pins([$net getName])]} {
+        return 1
+    }
+    expr {$base_pins([$net getName]) ne [net_pins $net]}
+}
+
 proc pad_hold_ends {margin passes} {
     set count 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
             -slack_max $margin]
-        if {![llength $ends]} {
-            break
-        }
+        set padded 0
         foreach end $ends {
-            if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
-                    -load_pins [list [get_property $end endpoint]] \
+            set pin [get_property $end endpoint]
+            if {[get_property $end slack] >= 0.0 && ![touched_end $pin]} {
+                continue
+            }
+            if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
                     -buffer_name eco_hold -net_name eco_hold_net}]} {
                 incr count
+                incr padded
             }
+        }
+        if {!$padded} {
+            break
         }
         estimate_parasitics -global_routing
     }
@@ -780,14 +848,20 @@ proc pad_hold_ends {margin passes} {
 # only sizes and buffers, so that it rebuilds no logic.
 set setup_moves unbuffer,sizeup,buffer,vt_swap
 set route_setup_margin 10
-set route_hold_margin 3
+set route_hold_margin 10
 global_route -start_incremental
 set locked [lock_untouched]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -sequence $setup_moves
-set hold_buffers [pad_hold_ends $route_hold_margin 4]
-if {[sta::worst_slack -min -scene fast] < $route_hold_margin} {
-    repair_timing -hold -hold_margin $route_hold_margin
+
+# New flops join the scan enable nets of their neighbours. Repair passes over nets held by case
+# analysis, so the scan enable is lifted for its own repair, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+read_sdc $sdc_file
+set hold_buffers [pad_hold_ends $route_hold_margin 8]
+if {[sta::worst_slack -min -scene fast] < 0.0} {
+    repair_timing -hold -hold_margin 0
 }
 detailed_placement
 unlock $locked
@@ -892,6 +966,10 @@ foreach channel [list stdout $record] {
     }
     puts $channel "flops removed       [llength $removed_flops]"
     foreach line $removed_flops {
+        puts $channel "    $line"
+    }
+    puts $channel "clock leaves upsized [llength $clock_upsized]"
+    foreach line $clock_upsized {
         puts $channel "    $line"
     }
     puts $channel "spares used         [llength $spare_names] ($groups)"

@@ -71,23 +71,43 @@ foreach net [$block getNets] {
 }
 file copy -force [file join $out_dir $design.odb] [file join $out_dir first_round.odb]
 
-# Hold is mended by a buffer ahead of each end under the margin, a few passes over. The repair
-# command would also pad the ends that meet hold narrowly, some 1,800 buffers on paths that the
-# change never touched, and stands behind this only for ends left over.
+# Hold is mended by a buffer ahead of each end under the margin, a few passes over. Ends that
+# the change reached get the full margin, and the others only a buffer when they miss. The
+# repair command would also pad every base end under the margin, some 1,900 buffers on paths
+# that the change never touched, and so runs only for misses left over.
+proc touched_end {pin} {
+    global base_master base_pins
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm] || [$iterm getNet] eq "NULL" ||
+        ![info exists base_master([[$iterm getInst] getName])]} {
+        return 1
+    }
+    set net [$iterm getNet]
+    if {![info exists base_pins([$net getName])]} {
+        return 1
+    }
+    expr {$base_pins([$net getName]) ne [net_pins $net]}
+}
+
 proc pad_hold_ends {margin passes} {
     set count 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
             -slack_max $margin]
-        if {![llength $ends]} {
-            break
-        }
+        set padded 0
         foreach end $ends {
-            if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
-                    -load_pins [list [get_property $end endpoint]] \
+            set pin [get_property $end endpoint]
+            if {[get_property $end slack] >= 0.0 && ![touched_end $pin]} {
+                continue
+            }
+            if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
                     -buffer_name eco_hold -net_name eco_hold_net}]} {
                 incr count
+                incr padded
             }
+        }
+        if {!$padded} {
+            break
         }
         estimate_parasitics -global_routing
     }
@@ -98,13 +118,13 @@ proc pad_hold_ends {margin passes} {
 # The margins are those of the routing stage. Unlike the first round, the repair may size,
 # buffer and move any cell on a failing path, but swaps no pins and so rebuilds no logic.
 set route_setup_margin 10
-set route_hold_margin 3
+set route_hold_margin 10
 if {$setup_first < 0.0} {
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 }
-pad_hold_ends $route_hold_margin 4
-if {[sta::worst_slack -min -scene fast] < $route_hold_margin} {
-    repair_timing -hold -hold_margin $route_hold_margin
+pad_hold_ends $route_hold_margin 8
+if {[sta::worst_slack -min -scene fast] < 0.0} {
+    repair_timing -hold -hold_margin 0
 }
 
 # Untouched cells are locked, so that only new and resized cells move.

@@ -963,8 +963,8 @@ class BlifWriter:
         while stack:
             net = stack[-1]
             _, inputs, instance, pin = self.graph.gate[net]
-            open_children = [n for n in inputs if n is not None and n in self.graph.gate
-                             and n not in self.ids]
+            open_children = list(dict.fromkeys(n for n in inputs if n is not None and
+                                               n in self.graph.gate and n not in self.ids))
             if open_children:
                 for child in open_children:
                     self.ids[child] = f"w{len(self.ids)}"
