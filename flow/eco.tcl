@@ -231,7 +231,9 @@ foreach item $eco_registers_added {
         error "eco: register $name is a $master, which has no scan twin"
     }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set inst [odb::dbInst_create $block $twin $name]
+    # The database keeps the base's register names with escaped brackets, as read from the
+    # netlist, and the DEF and extraction only match a new register's pins if it does the same.
+    set inst [odb::dbInst_create $block $twin [string map {[ \\[ ] \\]} $name]]
     lappend new_flops [list $inst $clock_kind $clock_name]
     lappend added_cells $inst
 }
