@@ -51,3 +51,21 @@ build = "awk '/^NETS /{nets = 1} nets && !moved && sub(/ROUTED M[1-7] /, \"ROUTE
 command = "make eco-check-targets"
 says = "signal wiring above M7"
 needs = ["build/eco/final/swf_top.def"]
+
+# HAND-OFF VIEWS
+# The committed views must equal those that make views builds from this level's final layout.
+[[rebuilt]]
+committed = "views/swf_top.lef"
+built = "build/views/swf_top.lef"
+
+[[rebuilt]]
+committed = "views/swf_top_SS.lib"
+built = "build/views/swf_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/swf_top_TT.lib"
+built = "build/views/swf_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/swf_top_FF.lib"
+built = "build/views/swf_top_FF.lib"
