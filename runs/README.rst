@@ -72,11 +72,39 @@ decided something is named in the last column.
      - 0
      - 11,346
      - Hold margin
+   * - Change run 2 (on layout 6)
+     - routed, 1,649 router violations left; sign-off timing subset
+     - +26.6
+     - 0
+     - -16.2
+     - 0
+     - 1,649
+     - not recorded
+     - Late change
+   * - Change run 3 (on layout 6)
+     - GDS; sign-off stopped at the parasitics check
+     - +25.7 (global routes)
+     - 0
+     - +1.8 (global routes)
+     - 0
+     - 0
+     - not recorded
+     - Late change
+   * - Change run 4 (on layout 6)
+     - GDS, full sign-off, SIGNOFF FAIL (clock slew, two goals)
+     - +42.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,743
+     - Late change
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
 of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's
 grid is that of commit b960946. Layout 6 is the base's fixed outline with the
-hold margins of commit 64ecfd9.
+hold margins of commit 64ecfd9. The change runs start from layout 6's final
+database.
 
 Records
 -------
@@ -98,6 +126,9 @@ Records
    * - ``hold_margin.rst``
      - the hold repair margins that took the worst FF hold from +2.4 to
        +8.2 ps before the change
+   * - ``eco.rst``
+     - the late change on the closed base: its function checks, the stage's
+       runs, what failed on the way, and both levels before and after
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``

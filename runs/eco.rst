@@ -1,0 +1,360 @@
+Late change on the closed base
+==============================
+
+The late change (level ``swf_eco``) reads reference pictures stored without
+padding. It is made as patches on copies of the RTL and bench (``eco/``) and as
+a scripted stage on the base's final database (``make eco``): the patched RTL
+is synthesized anew, the two netlists are compared endpoint by endpoint, and
+the cones of the changed endpoints are carried onto the routed base with every
+untouched cell locked. The stage then repairs, routes incrementally, fills and
+streams the GDS with the base's finish script.
+
+Function of the patched design
+------------------------------
+
+``signoff run signoff/swf_eco.toml --only lock,design,bench,coverage,mutants``
+on commit 8ca6d21 passed every item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (layout 6 full run)
+     - Change
+   * - Cells after synthesis
+     - 44,104
+     - 45,699
+   * - Hit rate, ``workload``
+     - 320 cycles a window
+     - 320, with two of its windows across the west and north edges
+   * - Four cameras at 250 ns, ``cameras``
+     - 543.2 cycles a window, interior runs
+     - 453.2, runs along the north and south edges (the interior runs of the
+       base bench read 548.4 on the patched RTL)
+   * - Lookahead records filled
+     - 3
+     - 6
+   * - Bench, 12 runs in the sign-off check
+     - 382,754 cycles, 78 s
+     - 364,790 cycles, 83 s
+   * - Coverage, lines and branches
+     - 100%, 98.4%
+     - 100%, 99.8%
+   * - Mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+Development runs of the stage
+-----------------------------
+
+The stage was first developed on a copy of layout 5 with a small trial patch,
+then run with the real patch. What failed on the way:
+
+- A structural comparison alone marked 5,527 endpoints changed for a patch of
+  five units, because flat synthesis restructures logic in units whose RTL did
+  not change. Proofs by exhaustive evaluation and decision diagrams brought
+  that to 752 on the trial patch and 1,575 on the real one, where wide cones
+  (the 512 pin-line gate enables of ``u_pred``, the slot logic of
+  ``u_refill``, the divider remainder of ``u_xform``) stayed unproven and were
+  copied, about 6,100 new cells.
+- Without the routing stage's layer adjustments the incremental global route
+  overflowed and detailed routing diverged (47,000 violations, rising). Both
+  rounds now set them.
+- Right after the edits, setup read -933 ps, mostly 545 new loads on one kept
+  reset inverter, which ``repair_design`` mends.
+- An unrestricted ``repair_timing`` rebuilt 717 cones of base logic and
+  resized about 8,000 cells. Setup repair now only sizes and buffers, with the
+  base cells locked.
+- ``repair_timing -hold`` pads every end that meets hold narrowly, about 1,800
+  buffers on paths the change never touched. The stage puts a buffer ahead of
+  each end under the margin instead.
+- Spare cells are ``dont_touch``, and the first attempt to use one stopped
+  with ODB-0370.
+- A new flop stitched beside a flop on another clock branch missed hold on the
+  short scan link. Stitching now prefers a flop on the same clock leaf.
+- The first real run (on layout 5) ended round 1 at -31 ps setup and -75 ps
+  hold, with the router stalled near 380 violations in the predictor and
+  beside the aligner.
+
+Change run 2: SAT proofs, on layout 6
+-------------------------------------
+
+The endpoints that the local proofs leave open now go to a SAT-based
+combinational check (ABC's ``cec``), 150 endpoints a call, with a call for each
+endpoint of a batch that fails. An undecided or failed proof counts as
+changed. On layout 6 this proved 660 of 709 open endpoints equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Run 1 (layout 5)
+     - Run 2 (layout 6)
+   * - Endpoints compared
+     - 23,968
+     - 23,968
+   * - Changed
+     - 1,575
+     - 915
+   * - Registers added, removed, with a changed cone
+     - 405, 35, 604
+     - 405, 35, 497
+   * - New cone cells
+     - 6,131
+     - 4,198
+
+The endpoints still classed changed are the logic that the patch changes:
+``u_align.rotate_data`` (312), the sequencer's beat address, columns and
+parity, the predictor's P1 fields, row address and multiplier, the register
+read data (the ``ID`` constant) and the 405 new registers. The pin-line gate
+enables, the refill slots and the divider remainder no longer appear.
+
+Run 2 also hangs at most two new flops on a clock leaf that has room (36 lane
+flops on one leaf had taken its edge to 180 ps), pads only the hold ends that
+the change reached, and runs a second round (``flow/eco_close.tcl``). Note
+that run 2 was built from an intermediate state of the RTL patch, which
+clamped a slot of size 0 to tile 7 and kept ``ID`` at ``0x53570100``; the
+committed patch (commit 8ca6d21) differs there, so run 2's database is not the
+committed design. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+   * - Cells added, removed, resized, moved (sign-off ``frozen``)
+     - 6,347, 2,971, 3,022, 2,217
+   * - Nets rerouted (sign-off ``frozen``)
+     - 19,566
+   * - Setup, SS / TT / FF (sign-off, extracted)
+     - +26.6 / +176.3 / +234.5 ps
+   * - Hold, SS / TT / FF (sign-off, extracted)
+     - -16.2 / -12.2 / -10.8 ps (1, 4 and 17 endpoints)
+   * - Router violations after round 2
+     - 1,649
+   * - Equivalence with the patched RTL (own proof), sign-off ``equiv``
+     - equivalent, pass
+   * - Outline, pins, pin order (sign-off ``frozen``)
+     - kept, pass
+
+From ``signoff run signoff/swf_eco.toml --only equiv,frozen,slack,electrical``:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 36 items passed, 442 s
+         fail hold/func/SS: -0.016242 ns (at least 0), u_look.g_record[2].origin[19]$_DFF_P_/QN
+              to u_pred.p1_same_set_p3$_DFF_P_/SI; 1 of 41977 endpoints miss
+   FAIL  electrical   11 of 13 items passed, 435 s
+         fail slew/func/SS: 24 pins over; worst u_align.u_count_gate.u_icg/SE 0.3317 ns (at most 0.32)
+
+Causes:
+
+- Router. Every violation lies between x 180 and 200 um and y 40 and 80 um,
+  where 868 new cone cells and 114 slew buffers landed on about 1,300 base
+  cells. A new cell starts at the mean of its pins, and the lane cones' pins
+  are the capture and way-map registers, so they pile up in a few spots.
+- Hold. The failing end is a new scan link from a flop on a small gated
+  branch (clock at 260 ps) to a flop on an ungated leaf (362 ps), joined by a
+  bare wire. The stage's hold padding judged it at +0.9 ps on global-route
+  parasitics, 12 ps above the extracted figure.
+- Slew. The 405 new flops joined their neighbours' ``scan_en`` nets, and
+  repair passes over nets held by case analysis, so nothing buffered them.
+- The second round resized 4,298 cells, with no lock, to gain 13 ps.
+
+Change run 3: new cells spread, scan enable repaired
+----------------------------------------------------
+
+Run 3 is ``make eco`` at commit 9c6cf45 on layout 6, with the committed RTL
+patch. Two fixes went in, one for each cause above that lay in the stage:
+
+- After the new cells are put at the mean of their pins, an incremental global
+  placement with every base cell locked spreads them (638 um2 of movable
+  cells) to a density of 0.7, before legalization.
+- The scan enable is repaired with its case analysis lifted, as in the clock
+  tree stage.
+
+The route closed in its first call, so the second round was not needed.
+
+.. code-block:: text
+
+   cells added         5929 (5881 new, 48 from spares)
+   cells removed       3004 (2894 dead cells, 35 registers, the rest ties of used spares or repair)
+   cells moved         0
+   cells resized       9
+   nets rerouted       2997
+   flops added         405
+   spares used         48 (row_address 22 aligner 5 tile_address 21)
+   setup WNS at slow   25.7 ps (base 66.9, after the edits -322.0)
+   worst hold at fast  1.8 ps (after the edits -58.2, 152 hold buffers)
+   second round         not needed (setup 20.1 ps, hold 0.9 ps)
+
+The figures above are the stage's own, on global-route parasitics. The
+project's own checks on the changed layout and patched RTL passed
+(``make eco-checks``): scan shift through all 16 chains (19,619 flops, 1,625
+cycles), the four-state reset run, and the layout targets (SLVT 4.3%, no
+signal above M7, supply on M8 and M9). The changed layout is equivalent to the
+patched RTL by the project's own proof (``make eco-equivalence``).
+
+The new flops went into the chains nearest to them, so the chains are no
+longer balanced: 902 to 1,465 flops, against 902 to 1,273 in the base. Shift
+time grows by 15%, and the chains still each stay within one clock domain.
+
+The full sign-off run on this layout was stopped after its first checks,
+because extraction matched none of the new flops' pins:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  size         2 of 2 items passed, 114 s
+   PASS  bench        16 of 16 items passed, 495 s
+   FAIL  parasitics   0 of 3 items passed, 552 s
+         fail SS: 919 of 63759 loaded nets have no or partial parasitics (unrouted or open?):
+              _02817_, _02829_, _03553_, _03632_, _03664_ and 914 more
+   PASS  electrical   13 of 13 items passed, 554 s
+
+The wires were whole (every extracted net is one connected network). The
+database keeps the base's register names with escaped brackets, as read from
+the synthesized netlist (``u_pred.p2_way\[1\]$_DFF_P_``), and the stage had
+created the 405 new flops without the escapes, so the DEF wrote them as bus
+bits and their pins were lost between the DEF and the parasitics. The stage
+now creates new registers with escaped names (commit 717d98a).
+
+Change run 4
+------------
+
+Run 4 is ``make eco`` at commit 717d98a on layout 6, the same stage with the
+new registers' names escaped. Its stage record:
+
+.. code-block:: text
+
+   cells added         5716 (5668 new, 48 from spares)
+   cells removed       3004 (2894 dead cells, 35 registers, the rest ties of used spares or repair)
+   cells moved         0
+   cells resized       9
+   nets rerouted       2960
+   flops added         405
+   clock leaves upsized 9
+   spares used         48 (row_address 22 aligner 5 tile_address 21)
+   setup WNS at slow   21.5 ps (base 66.9, after the edits -317.5)
+   worst hold at fast  1.8 ps (after the edits -67.2, 151 hold buffers)
+   second round         not needed (setup 17.3 ps, hold 0.7 ps)
+
+The router finished with no violation, the changed layout is equivalent to
+the patched RTL by the project's own proof, and ``make eco-checks`` passed
+(scan shift through all 16 chains, the four-state reset run, the layout
+targets with SLVT at 4.3%). ``make check-views`` passed at SS, TT and FF
+(1,158 port figures a corner; the differences are the model's missing OCV
+derate on clock-to-output and a pessimistic hold on ``m_axi_arready``), and
+``make check-pin-order`` passed on the views built from this layout.
+
+The full sign-off run (``signoff run signoff/swf_eco.toml --record``) passed
+every check up to timing, layout and LVS, and failed the clocks check:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 350 s
+   PASS  parasitics   3 of 3 items passed, 404 s
+   PASS  slack        36 of 36 items passed, 436 s
+   PASS  frozen       3 of 3 items passed, 466 s
+   PASS  rtl          6 of 6 items passed, 566 s
+   PASS  lvs          7 of 7 items passed, 686 s
+   PASS  routing      6 of 6 items passed, 1090 s
+   FAIL  clocks       14 of 16 items passed, 1200 s
+         fail slew/func/TT: 97.073 ps (at most 60), u_banks.column_lane_east[0]$_DFF_P_/CLK;
+              30 of 19622 pins over
+
+The rest of the run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1683 s
+   PASS  gatesim      24 of 24 items passed, 1755 s
+   PASS  power        4 of 4 items passed, 1779 s
+   PASS  mutants      2 of 2 items passed, 1794 s
+   PASS  ir           2 of 2 items passed, 2033 s
+   FAIL  goals        7 of 9 items passed, 0 s
+         fail cells_added: 5668 (at most 4000)
+         fail nets_rerouted: 12406 (at most 8000)
+   PASS  faults       3 of 3 items passed, 179 s
+   SIGNOFF FAIL swf_eco (not signed off): 29 passed; failed: clocks, goals
+
+The goals were set from the plan before the first run, and are kept. The new
+cone logic alone came to 4,087 cells against the 2,500 that the plan
+estimated, because each of the 312 rotate bits now selects among eight
+columns by its own lane's column and then replicates, and the router reroutes
+the neighbours of the 2,960 nets that the stage cut (12,406 in all). The three
+misses stand in ``signoff/pending``.
+
+The clock slew misses lie on new flops that hang far from their clock leaf.
+``u_banks.column_lane_east[0]`` sits at (52.0, 14.8) um on
+``clknet_leaf_176_clk``, whose other sinks are the predictor's P1 flops some
+30 um away. The stage gives each leaf at most two new flops and hooks them
+before the new cells are spread, so a flop can end far from the leaf it took.
+The fix for the next run is to hook the new flops after spreading, onto the
+nearest leaf, and to give a leaf that takes several of them its own buffer.
+
+Before and after
+----------------
+
+Figures of the full sign-off runs: layout 6 (commit 4620d7e) for the base and
+change run 4 (commit 717d98a) for the change, both recorded in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ``swf``
+     - Change ``swf_eco``
+   * - Verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL`` (clocks, goals)
+   * - Cells after synthesis (sign-off count)
+     - 44,084
+     - 45,679
+   * - Placed cells, cell area
+     - 59,116, 11,346 um2
+     - 61,780, 11,743 um2
+   * - Utilization after routing
+     - 59.9%
+     - 60.9%
+   * - Setup, SS / TT / FF
+     - +38.4 / +173.8 / +240.3 ps
+     - +42.3 / +172.8 / +239.5 ps
+   * - Hold, SS / TT / FF
+     - +23.5 / +16.0 / +8.2 ps
+     - +14.2 / +7.6 / +1.5 ps
+   * - Clock latency, clock skew, port skew
+     - 281, 55.1, 26.9 ps
+     - 281, 157.3, 26.3 ps
+   * - Clock slew, worst
+     - 31.4 ps
+     - 97.1 ps at TT (limit 60)
+   * - Wire length
+     - 575,620 um
+     - 610,691 um
+   * - Router violations, DRC
+     - 0, none
+     - 0, none
+   * - Drop, VDD / VSS
+     - 1.64% / 1.43%
+     - 1.64% / 1.42%
+   * - Power
+     - 119.2 mW
+     - 119.7 mW
+   * - Cells added, removed, resized, moved
+     -
+     - 5,668, 3,004, 9, 9
+   * - Nets rerouted
+     -
+     - 12,406
+   * - Bench: hit rate, four cameras
+     - 320, 543.2 cycles a window
+     - 320, 453.2 cycles a window
+   * - Coverage, mutants
+     - 100% / 98.4%, 30 of 30 and 20 of 20
+     - 100% / 99.8%, 30 of 30 and 20 of 20
+
+Not run: ``make signoff`` from a clean checkout with both levels, so no run
+time or memory of the two levels together is recorded. Drop and power rest on
+typical-only SRAM models and are estimates.
