@@ -21,7 +21,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan place cts route final picture check-floorplan early equivalence sim model \
-        ci signoff clean FORCE
+        ci signoff signoff-base signoff-eco clean FORCE
 
 all: place
 
@@ -115,12 +115,21 @@ ci: eco-sources
 	$(MAKE) place check-floorplan early equivalence eco-early
 
 # SIGN-OFF
-# The base level first, then the change on the base's final database, then the hand-off views.
-signoff: final
+# The change starts from the base's final database, and the two levels are then signed off
+# independently, so `make -j2 signoff` runs them side by side. The change's part also builds
+# the hand-off views.
+signoff: signoff-base signoff-eco
+
+signoff-base: final
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/picture.tcl
-	$(MAKE) checks check-floorplan
+	$(MAKE) checks
+	$(MAKE) check-floorplan
 	signoff run signoff/swf.toml --out build/signoff/full
-	$(MAKE) eco eco-checks views
+
+signoff-eco: final
+	$(MAKE) eco
+	$(MAKE) eco-checks
+	$(MAKE) views
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final SWF_BUILD_DIR=build/eco openroad -no_splash -exit flow/picture.tcl
 	signoff run signoff/swf_eco.toml --out build/signoff/eco_full
 

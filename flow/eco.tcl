@@ -573,9 +573,8 @@ foreach inst $added_cells {
 }
 set added_cells $kept
 
-# CLOCKS OF NEW REGISTERS
-# A new flop hangs on the nearest leaf net of the tree below its synthesized clock, and a flop
-# whose clock changed moves to such a leaf.
+# CLOCK TREE
+# The leaves are the nets of the tree that reach flops directly.
 proc tree_leaves {net} {
     set leaves {}
     set frontier [list $net]
@@ -614,14 +613,21 @@ proc clock_root {kind name} {
     return [[[find_instance $name] findITerm GCLK] getNet]
 }
 
-# A leaf takes at most leaf_new_sinks new flops while the tree has a leaf with room. The lane
-# registers sit close together, and all on their nearest leaf slowed its edge to 180 ps and the
-# launch by some 100 ps.
-set leaf_new_sinks 2
+proc leaves_of {kind name} {
+    global tree_of
+    set key $kind/$name
+    if {![info exists tree_of($key)]} {
+        set tree_of($key) [tree_leaves [clock_root $kind $name]]
+    }
+    return $tree_of($key)
+}
 
+# The nearest leaf is the one with the nearest sink, among leaves that have taken fewer than
+# limit new flops. It comes with that distance.
 proc nearest_leaf {leaves x y limit} {
     global hung
     set best ""
+    set best_distance 0
     foreach net $leaves {
         if {[info exists hung($net)] && $hung($net) >= $limit} {
             continue
@@ -638,64 +644,137 @@ proc nearest_leaf {leaves x y limit} {
             }
         }
     }
-    return $best
+    return [list $best $best_distance]
 }
 
-proc hang_clock {inst kind name} {
-    global tree_of hung leaf_new_sinks
-    set key $kind/$name
-    if {![info exists tree_of($key)]} {
-        set tree_of($key) [tree_leaves [clock_root $kind $name]]
-    }
-    lassign [center $inst] x y
-    set best [nearest_leaf $tree_of($key) $x $y $leaf_new_sinks]
-    if {$best eq ""} {
-        set best [nearest_leaf $tree_of($key) $x $y 1000000]
-    }
-    if {$best eq ""} {
-        error "eco: no clock leaf below $kind $name"
-    }
+proc hang_on {inst net} {
+    global hung
     set iterm [$inst findITerm CLK]
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
-    $iterm connect $best
-    incr hung($best)
-    return $best
+    $iterm connect $net
+    incr hung($net)
 }
 
-foreach item $new_flops {
-    lassign $item inst kind name
-    hang_clock $inst $kind $name
-}
-
-# A leaf that had to take more than leaf_new_sinks new flops gets a stronger driver.
-set clock_upsized {}
-foreach net [array names hung] {
-    if {$hung($net) <= $leaf_new_sinks} {
-        continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match BUF* $master]} {
-        set stronger {BUFx12_ASAP7_75t_L}
-    } elseif {[string match ICG* $master]} {
-        set stronger {ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L}
-    } else {
-        continue
-    }
-    foreach name $stronger {
-        set candidate [$db findMaster $name]
-        if {$candidate ne "NULL" && $name ne $master} {
-            $driver swapMaster $candidate
-            lappend clock_upsized "[$driver getName] $master -> $name ($hung($net) new flops)"
-            break
+# LEGALIZATION
+# Untouched cells are locked, so that only new and resized cells move.
+proc lock_untouched {} {
+    global base_master
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[info exists base_master($name)] && $base_master($name) eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    return $locked
 }
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+
+# New cells start at the mean of their pins, which piles the lane and bank cones into a few
+# spots between the bank channels. Global placement with the base locked spreads them to the
+# target density before legalization.
+set locked [lock_untouched]
+global_placement -incremental -density 0.7
+detailed_placement
+unlock $locked
+check_placement
+
+# CLOCKS OF NEW REGISTERS
+# New flops are hung once the new cells have their places. A flop takes the nearest leaf of the
+# tree below its synthesized clock when a sink of that leaf lies within leaf_reach and the leaf
+# has taken fewer than leaf_new_sinks new flops. Hung before the spread, some flops ended 30 um
+# from their leaf, with a clock slew of 97 ps at TT.
+set leaf_new_sinks 2
+set leaf_reach [expr {round(10.0 * $dbu)}]
+set hung_on_leaves 0
+set strays {}
+foreach item $new_flops {
+    lassign $item inst kind name
+    lassign [center $inst] x y
+    lassign [nearest_leaf [leaves_of $kind $name] $x $y $leaf_new_sinks] leaf distance
+    if {$leaf ne "" && $distance <= $leaf_reach} {
+        hang_on $inst $leaf
+        incr hung_on_leaves
+    } else {
+        lappend strays [list $inst $kind $name $x $y]
+    }
+}
+
+# The other flops are grouped by place, up to group_most within group_reach of the first of a
+# group, and each group gets a leaf buffer of its own at its centre. The buffer is a copy of the
+# nearest leaf's buffer and is fed from that buffer's input, so that it stands at the same
+# depth of the tree. A leaf driven by a clock gate feeds the new buffer itself.
+set group_reach [expr {round(20.0 * $dbu)}]
+set group_most 12
+set leaf_buffers {}
+while {[llength $strays]} {
+    lassign [lindex $strays 0] first kind name first_x first_y
+    set group {}
+    set rest {}
+    foreach stray $strays {
+        lassign $stray inst stray_kind stray_name x y
+        if {$stray_kind eq $kind && $stray_name eq $name && [llength $group] < $group_most &&
+            abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+            lappend group $stray
+        } else {
+            lappend rest $stray
+        }
+    }
+    set strays $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach stray $group {
+        incr sum_x [lindex $stray 3]
+        incr sum_y [lindex $stray 4]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set leaf [lindex [nearest_leaf [leaves_of $kind $name] $x $y 1000000] 0]
+    if {$leaf eq ""} {
+        error "eco: no clock leaf below $kind $name"
+    }
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set master [[$driver getInst] getMaster]
+        set feed [[[$driver getInst] findITerm A] getNet]
+    } else {
+        set master [$db findMaster BUFx4_ASAP7_75t_L]
+        set feed $leaf
+    }
+    set buffer [odb::dbInst_create $block $master [new_name eco_clock_buffer]]
+    set net [odb::dbNet_create $block [new_name eco_clock_net]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach stray $group {
+        hang_on [lindex $stray 0] $net
+    }
+    lappend leaf_buffers "[$buffer getName] ([$master getName], [llength $group] flops, fed from [$feed getName])"
+}
+
+# A flop whose clock changed moves to the nearest leaf with room below its new clock.
 foreach item $eco_reclocked {
     lassign $item name kind source
-    hang_clock [find_instance $name] $kind $source
+    set inst [find_instance $name]
+    lassign [center $inst] x y
+    set leaf [lindex [nearest_leaf [leaves_of $kind $source] $x $y $leaf_new_sinks] 0]
+    if {$leaf eq ""} {
+        set leaf [lindex [nearest_leaf [leaves_of $kind $source] $x $y 1000000] 0]
+    }
+    hang_on $inst $leaf
 }
 
 # SCAN CHAINS
@@ -710,7 +789,8 @@ foreach inst [$block getInsts] {
 }
 
 # A flop on the same clock leaf is preferred, since a neighbour on another branch of the tree
-# can miss hold on the short scan path between them by the skew.
+# can miss hold on the short scan path between them by the skew. A new flop that is stitched
+# can take the next one, so that the flops of a new leaf buffer chain among themselves.
 set leaf_penalty [expr {round(20.0 * $dbu)}]
 set joined {}
 foreach item $new_flops {
@@ -760,36 +840,11 @@ foreach item $new_flops {
     [$best findITerm SI] connect [pin_net $inst QN]
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
     lappend joined "[$inst getName] (chain [chain_of $inst], ahead of [$best getName])"
+    lappend flop_bins([expr {$x / $bin}],[expr {$y / $bin}]) $inst
 }
 
-# LEGALIZATION
-# Untouched cells are locked, so that only new and resized cells move.
-proc lock_untouched {} {
-    global base_master
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[info exists base_master($name)] && $base_master($name) eq [[$inst getMaster] getName] &&
-            [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-
-# New cells start at the mean of their pins, which piles the lane and bank cones into a few
-# spots between the bank channels. Global placement with the base locked spreads them to the
-# target density before legalization.
+# The leaf buffers are legalized with the base locked again.
 set locked [lock_untouched]
-global_placement -incremental -density 0.7
 detailed_placement
 unlock $locked
 check_placement
@@ -847,14 +902,18 @@ proc pad_hold_ends {margin passes} {
 # REPAIR ON GLOBAL ROUTES
 # The margins are those of the routing stage. The base cells stay locked through the repair,
 # so that it sizes and buffers the new logic and leaves the rest where it is. Setup repair
-# only sizes and buffers, so that it rebuilds no logic.
-set setup_moves unbuffer,sizeup,buffer,vt_swap
+# first only sizes and swaps threshold voltages, which adds no cell, and buffers only where
+# that leaves a miss. It rebuilds no logic and takes out no buffer of the base. In run 4 a
+# single pass that also buffered added 991 buffers and took out 231 of the base's.
 set route_setup_margin 10
 set route_hold_margin 10
 global_route -start_incremental
 set locked [lock_untouched]
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -sequence $setup_moves
+repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,vt_swap
+if {[sta::worst_slack -max -scene slow] < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,buffer,vt_swap
+}
 
 # New flops join the scan enable nets of their neighbours. Repair passes over nets held by case
 # analysis, so the scan enable is lifted for its own repair, as in the clock tree stage.
@@ -970,8 +1029,9 @@ foreach channel [list stdout $record] {
     foreach line $removed_flops {
         puts $channel "    $line"
     }
-    puts $channel "clock leaves upsized [llength $clock_upsized]"
-    foreach line $clock_upsized {
+    puts $channel "flops on tree leaves $hung_on_leaves"
+    puts $channel "leaf buffers added  [llength $leaf_buffers]"
+    foreach line $leaf_buffers {
         puts $channel "    $line"
     }
     puts $channel "spares used         [llength $spare_names] ($groups)"
