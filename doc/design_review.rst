@@ -193,16 +193,17 @@ of the change's runs named in ``runs/eco.rst``.
      - ``px`` = 0 after a 16-pixel pan: beats 0 and 1 hold no picture pixel,
        and pixel 0 arrives with beat 2, too late for beat 0's output.
      - serious
-     - A lane west of the picture reads the edge tile's bank column in its
-       own beat and shows byte 0 across the lane.
+     - A beat with lanes west of the picture reads the edge tile's bank
+       column in its own beat, and those lanes show byte 0 of that tile.
      - ``edges`` (clamp-limit corners after a 16-pixel pan), ``workload`` across the west edge; pass
    * - DR-20
      - Per-byte edge selects need over 300 cells against 38 spares beside the
        aligner, and a stage of their own lengthens the credit loop to 8
        cycles with 7 credits (about 366 cycles a window).
      - serious
-     - Per-lane replication folded into the lane rotate of cycle 4, on new
-       cells beside ``u_align``. Latency and credits unchanged.
+     - A per-byte select behind the base's lane rotate in cycle 4, with the
+       edge pixel picked in cycle 3, on new cells beside ``u_align`` and
+       ``u_banks``. Latency and credits unchanged.
      - ``workload`` on unpadded pictures: 320 cycles a window; timing on the change's database in ``runs/eco.rst``
    * - DR-21
      - Camera 0 at 3840 x 2160 then camera 1 at 1920 x 1080: a clamp fed from

@@ -552,19 +552,32 @@ Window row ``y`` is padded row ``Y = py + y``, and its clamped row is
 parity ``Y'[0]``, word address bits ``Y'[2:1]`` and set row from ``Y' >> 3``.
 
 Lane ``i`` of beat ``k`` covers window tile column ``j = 4k + i``, tile column
-``tx = tx0 + j``. It reads bank column ``(tx'[2:0] + 2 ref[0]) mod 8`` at
-``{set row of (tx', ty'), way of map entry j, Y'[2:1]}``. The lanes of a beat
-name at most five consecutive real tiles, so two lanes never need different
-tiles of one bank column, and lanes that name one clamped tile share its bank
-read. A beat wholly west of the picture reads only the edge tile's column.
+``tx = tx0 + j``, and reads the base's bank column for it, ``first + i``. A
+lane inside the picture (``8 <= tx <= XL``) reads at
+``{set row of (tx, ty'), way of map entry j, Y'[2:1]}``. A lane outside it
+reads nothing and shows the edge pixel instead: byte 0 of tile 8's word for a
+lane with ``tx < 8``, byte 7 of tile ``XL``'s word for a lane with
+``tx > XL``. A picture is at least 128 pixels wide, so a beat never has lanes
+beyond both edges.
 
-The lane rotate (cycle 4) selects each lane's own bank column, because the
-single rotation of the base no longer holds at an edge, and replicates in the
-same cycle: a lane with ``tx < 8`` shows byte 0 of its word in all 8 bytes,
-and a lane with ``tx > XL`` shows byte 7. The byte shift of cycle 5 is
-unchanged. The sequencer's beat register and the bank pipeline carry a 3-bit
-bank column and the two replicate flags of each lane in place of the base's
-one-hot first column.
+A beat reads exactly these bank columns: those of its lanes inside the
+picture, and the edge column (tile 8's column at the west edge, tile
+``XL``'s at the east edge) when any lane lies outside. The edge column is
+already among the lanes' columns unless the beat lies wholly outside the
+picture. In that case it is read at the edge tile's address, which lane 0
+carries, because a lane outside the picture walks the clamped tile. No other
+column is read, because every read holds off the refill drain of its bank
+for that cycle.
+
+The edge pixel is selected from the edge column's word in cycle 3, beside
+the parity select, and captured with the words. The lane rotate of cycle 4
+is the base's, and a per-byte select behind it puts the edge pixel into
+every byte of each lane outside the picture. The byte shift of cycle 5 is
+unchanged. Besides the base's one-hot first column, the sequencer's beat
+register and the bank pipeline carry the 3-bit edge column, a 5-bit
+replicate mask and the edge side, and the last stage carries the edge
+pixel. The base's rotate logic is kept as it is, so the change on the
+closed layout does not build it anew.
 
 The row read still takes exactly 5 cycles from issued address to registered
 output, the skid buffer and its 7 credits are unchanged, and a hit stream

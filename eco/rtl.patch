@@ -1,143 +1,167 @@
 diff --git a/rtl/swf_align.v b/rtl/swf_align.v
-index 05de283..6b53348 100644
+index 05de283..dc9777e 100644
 --- a/rtl/swf_align.v
 +++ b/rtl/swf_align.v
-@@ -7,7 +7,9 @@ module swf_align (
-     // CAPTURED COLUMNS
+@@ -8,6 +8,8 @@ module swf_align (
      input  wire          capture_valid,
      input  wire [511:0]  capture_data,
--    input  wire [7:0]    capture_first_column,
-+    input  wire [14:0]   capture_lane_columns,
-+    input  wire [4:0]    capture_lane_west,
-+    input  wire [4:0]    capture_lane_east,
+     input  wire [7:0]    capture_first_column,
++    input  wire [4:0]    capture_replicate,
++    input  wire [7:0]    capture_edge_pixel,
      input  wire [2:0]    capture_byte_shift,
      input  wire          capture_last,
      output wire          credit_return,
-@@ -27,16 +29,25 @@ module swf_align (
-     wire reset_active = ~rst_n;
- 
-     // LANE ROTATE
--    // Lane i takes bank column first + i, with the first column one-hot.
-+    // Each lane takes its own bank column. A lane west of the picture repeats
-+    // the first pixel of its word and a lane east of it the last pixel.
-     reg [319:0] lane_data;
-+    reg [63:0]  lane_word;
-     integer lane;
-     integer column;
-+    integer pixel;
- 
-     always @* begin
-         lane_data = 320'd0;
-         for (lane = 0; lane < 5; lane = lane + 1) begin
-+            lane_word = 64'd0;
-             for (column = 0; column < 8; column = column + 1) begin
--                lane_data[64 * lane +: 64] = lane_data[64 * lane +: 64] | (capture_data[64 * column +: 64] & {64{capture_first_column[(column + 8 - lane) % 8]}});
-+                lane_word = lane_word | (capture_data[64 * column +: 64] & {64{capture_lane_columns[3 * lane +: 3] == column[2:0]}});
-+            end
-+            for (pixel = 0; pixel < 8; pixel = pixel + 1) begin
-+                lane_data[64 * lane + 8 * pixel +: 8] = capture_lane_west[lane] ? lane_word[7:0]
-+                                                      : capture_lane_east[lane] ? lane_word[63:56]
-+                                                      : lane_word[8 * pixel +: 8];
-             end
+@@ -41,6 +43,21 @@ module swf_align (
          end
      end
+ 
++    // EDGE REPLICATION
++    // A lane outside the picture shows the edge pixel in all its bytes. The
++    // rotate result is kept as a net, so that the select sits behind the
++    // base's rotate and the change does not build the rotate anew. Its top
++    // byte is never shifted out and is left out of the net.
++    (* keep *) wire [311:0] rotated_data = lane_data[311:0];
++    wire [311:0] replicated_data;
++
++    genvar pixel;
++    generate
++        for (pixel = 0; pixel < 39; pixel = pixel + 1) begin : g_pixel
++            assign replicated_data[8 * pixel +: 8] = capture_replicate[pixel / 8] ? capture_edge_pixel : rotated_data[8 * pixel +: 8];
++        end
++    endgenerate
++
+     reg         rotate_valid;
+     reg [319:0] rotate_data;
+     reg [2:0]   rotate_byte_shift;
+@@ -63,7 +80,7 @@ module swf_align (
+     );
+ 
+     always @(posedge rotate_clock) begin
+-        rotate_data <= lane_data;
++        rotate_data <= {lane_data[319:312], replicated_data};
+         rotate_byte_shift <= capture_byte_shift;
+         rotate_last <= capture_last;
+     end
 diff --git a/rtl/swf_banks.v b/rtl/swf_banks.v
-index 9aae00d..1f9ce7c 100644
+index 9aae00d..fa73a70 100644
 --- a/rtl/swf_banks.v
 +++ b/rtl/swf_banks.v
-@@ -9,7 +9,9 @@ module swf_banks (
-     input  wire          read_parity,
+@@ -10,6 +10,9 @@ module swf_banks (
      input  wire [7:0]    read_columns,
      input  wire [63:0]   read_address,
--    input  wire [7:0]    read_first_column,
-+    input  wire [14:0]   read_lane_columns,
-+    input  wire [4:0]    read_lane_west,
-+    input  wire [4:0]    read_lane_east,
+     input  wire [7:0]    read_first_column,
++    input  wire [2:0]    read_edge_column,
++    input  wire [4:0]    read_replicate,
++    input  wire          read_edge_west,
      input  wire [2:0]    read_byte_shift,
      input  wire          read_last,
  
-@@ -23,7 +25,9 @@ module swf_banks (
-     // CAPTURED COLUMNS
+@@ -24,6 +27,8 @@ module swf_banks (
      output wire          capture_valid,
      output wire [511:0]  capture_data,
--    output wire [7:0]    capture_first_column,
-+    output wire [14:0]   capture_lane_columns,
-+    output wire [4:0]    capture_lane_west,
-+    output wire [4:0]    capture_lane_east,
+     output wire [7:0]    capture_first_column,
++    output wire [4:0]    capture_replicate,
++    output wire [7:0]    capture_edge_pixel,
      output wire [2:0]    capture_byte_shift,
      output wire          capture_last
  );
-@@ -258,14 +262,18 @@ module swf_banks (
-     reg        access_valid;
+@@ -259,6 +264,9 @@ module swf_banks (
      reg        access_parity;
      reg  [7:0] access_columns;
--    reg  [7:0] access_first_column;
-+    reg  [14:0] access_lane_columns;
-+    reg  [4:0] access_lane_west;
-+    reg  [4:0] access_lane_east;
+     reg  [7:0] access_first_column;
++    reg  [2:0] access_edge_column;
++    reg  [4:0] access_replicate;
++    reg        access_edge_west;
      reg  [2:0] access_byte_shift;
      reg        access_last;
  
-     reg        bank_valid;
+@@ -266,6 +274,9 @@ module swf_banks (
      reg        bank_parity;
      reg  [7:0] bank_columns;
--    reg  [7:0] bank_first_column;
-+    reg  [14:0] bank_lane_columns;
-+    reg  [4:0] bank_lane_west;
-+    reg  [4:0] bank_lane_east;
+     reg  [7:0] bank_first_column;
++    reg  [2:0] bank_edge_column;
++    reg  [4:0] bank_replicate;
++    reg        bank_edge_west;
      reg  [2:0] bank_byte_shift;
      reg        bank_last;
  
-@@ -279,13 +287,17 @@ module swf_banks (
-         end
+@@ -280,17 +291,24 @@ module swf_banks (
          access_parity <= read_parity;
          access_columns <= read_columns;
--        access_first_column <= read_first_column;
-+        access_lane_columns <= read_lane_columns;
-+        access_lane_west <= read_lane_west;
-+        access_lane_east <= read_lane_east;
+         access_first_column <= read_first_column;
++        access_edge_column <= read_edge_column;
++        access_replicate <= read_replicate;
++        access_edge_west <= read_edge_west;
          access_byte_shift <= read_byte_shift;
          access_last <= read_last;
  
          bank_parity <= access_parity;
          bank_columns <= access_columns;
--        bank_first_column <= access_first_column;
-+        bank_lane_columns <= access_lane_columns;
-+        bank_lane_west <= access_lane_west;
-+        bank_lane_east <= access_lane_east;
+         bank_first_column <= access_first_column;
++        bank_edge_column <= access_edge_column;
++        bank_replicate <= access_replicate;
++        bank_edge_west <= access_edge_west;
          bank_byte_shift <= access_byte_shift;
          bank_last <= access_last;
      end
-@@ -316,7 +328,9 @@ module swf_banks (
+ 
+     // PARITY SELECT AND CAPTURE
++    wire [511:0] selected_data;
+     wire [511:0] column_data;
+ 
+     generate
+@@ -299,6 +317,7 @@ module swf_banks (
+             reg [63:0] word;
+             wire [63:0] even_word = bank_read_data[64 * column +: 64];
+             wire [63:0] odd_word = bank_read_data[64 * (8 + column) +: 64];
++            wire [63:0] selected_word = bank_parity ? odd_word : even_word;
+ 
+             swf_clock_gate u_capture_gate (
+                 .clk         (clk),
+@@ -308,15 +327,27 @@ module swf_banks (
+             );
+ 
+             always @(posedge capture_clock) begin
+-                word <= bank_parity ? odd_word : even_word;
++                word <= selected_word;
+             end
+ 
++            assign selected_data[64 * column +: 64] = selected_word;
+             assign column_data[64 * column +: 64] = word;
+         end
      endgenerate
  
++    // EDGE PIXEL
++    // The edge pixel is selected here, before capture, rather than in the
++    // aligner from the captured words. Extra loads on the captured words make
++    // synthesis map the rotate differently, and the change could then not
++    // keep the rotate cells of the closed layout.
++    wire [7:0] west_pixel = selected_data[64 * bank_edge_column +: 8];
++    wire [7:0] east_pixel = selected_data[64 * bank_edge_column + 56 +: 8];
++    wire [7:0] edge_pixel = bank_edge_west ? west_pixel : east_pixel;
++
      reg       column_valid;
--    reg [7:0] column_first_column;
-+    reg [14:0] column_lane_columns;
-+    reg [4:0] column_lane_west;
-+    reg [4:0] column_lane_east;
+     reg [7:0] column_first_column;
++    reg [4:0] column_replicate;
++    reg [7:0] column_edge_pixel;
      reg [2:0] column_byte_shift;
      reg       column_last;
  
-@@ -325,7 +339,9 @@ module swf_banks (
-             column_valid <= 1'b0;
+@@ -326,6 +357,8 @@ module swf_banks (
          else
              column_valid <= bank_valid;
--        column_first_column <= bank_first_column;
-+        column_lane_columns <= bank_lane_columns;
-+        column_lane_west <= bank_lane_west;
-+        column_lane_east <= bank_lane_east;
+         column_first_column <= bank_first_column;
++        column_replicate <= bank_replicate;
++        column_edge_pixel <= edge_pixel;
          column_byte_shift <= bank_byte_shift;
          column_last <= bank_last;
      end
-@@ -333,7 +349,9 @@ module swf_banks (
-     // OUTPUTS
+@@ -334,6 +367,8 @@ module swf_banks (
      assign capture_valid = column_valid;
      assign capture_data = column_data;
--    assign capture_first_column = column_first_column;
-+    assign capture_lane_columns = column_lane_columns;
-+    assign capture_lane_west = column_lane_west;
-+    assign capture_lane_east = column_lane_east;
+     assign capture_first_column = column_first_column;
++    assign capture_replicate = column_replicate;
++    assign capture_edge_pixel = column_edge_pixel;
      assign capture_byte_shift = column_byte_shift;
      assign capture_last = column_last;
  
@@ -215,7 +239,7 @@ diff --git a/rtl/swf_pred.v b/rtl/swf_pred.v
 index 8bc54bc..7c011ef 100644
 --- a/rtl/swf_pred.v
 +++ b/rtl/swf_pred.v
-@@ -22,6 +22,8 @@ module swf_pred (
+@@ -22,6 +22,8 @@
      output wire [11:0]  record_px,
      output wire [11:0]  record_py,
      output wire [2:0]   record_ref,
@@ -224,7 +248,7 @@ index 8bc54bc..7c011ef 100644
      output wire         way_write,
      output wire [3:0]   way_row,
      output wire [4:0]   way_column,
-@@ -71,11 +73,15 @@ module swf_pred (
+@@ -71,11 +73,15 @@
      reg          wide_window;
      reg          tall_window;
      reg  [13:0]  pitch;
@@ -233,14 +257,16 @@ index 8bc54bc..7c011ef 100644
      reg  [5:0]   window_seq;
      reg  [5:0]   open_count;
  
-     reg  [8:0]   tile_x;
-     reg  [8:0]   tile_y;
-+    reg  [8:0]   clamped_x;  // tile_x held inside the picture
-+    reg  [8:0]   clamped_y;  // tile_y held inside the picture
+-    reg  [8:0]   tile_x;
+-    reg  [8:0]   tile_y;
++    reg  [8:0]   walk_x;  // walk position, outside the picture too
++    reg  [8:0]   walk_y;
++    reg  [8:0]   tile_x;  // walk_x held inside the picture
++    reg  [8:0]   tile_y;  // walk_y held inside the picture
      reg  [4:0]   column_index;
      reg  [3:0]   row_index;
  
-@@ -152,17 +158,19 @@ module swf_pred (
+@@ -152,6 +158,8 @@
      assign record_px = window_px;
      assign record_py = window_py;
      assign record_ref = window_ref;
@@ -249,22 +275,16 @@ index 8bc54bc..7c011ef 100644
  
      // P0 ENTRY
      wire         p0_walk = (state == STATE_WALK);
-     wire         p0_init = (state == STATE_INIT);
-     wire         p0_valid = p0_walk | p0_init | ((state == STATE_SETUP) & frame_sweep);
--    wire [2:0]   walk_column = tile_x[2:0] + {walk_ref[0], 1'b0};
--    wire [2:0]   walk_row = tile_y[2:0] + tile_x[5:3] + {tile_x[4:3], 1'b0};
-+    wire [2:0]   walk_column = clamped_x[2:0] + {walk_ref[0], 1'b0};
-+    wire [2:0]   walk_row = clamped_y[2:0] + clamped_x[5:3] + {clamped_x[4:3], 1'b0};
+@@ -162,7 +170,7 @@
      wire [5:0]   p0_set = p0_walk ? {walk_column, walk_row} : sweep_count;
--    wire [14:0]  p0_tag = {walk_ref, tile_x[8:3], tile_y[8:3]};
-+    wire [14:0]  p0_tag = {walk_ref, clamped_x[8:3], clamped_y[8:3]};
+     wire [14:0]  p0_tag = {walk_ref, tile_x[8:3], tile_y[8:3]};
      wire         p0_last = p0_walk ? tile_last : sweep_last;
 -    wire [39:6]  p0_address = row_address + {29'd0, column_index};
-+    wire [39:6]  p0_address = row_address + {25'd0, clamped_x};
++    wire [39:6]  p0_address = row_address + {25'd0, tile_x};
      wire [7:0]   p0_pinned = pinned_flags[{p0_set, 3'd0} +: 8];
      wire [7:0]   scrub_clear;
      wire [7:0]   scrub_clear_p0 = (scrub_set == p0_set) ? scrub_clear : 8'd0;
-@@ -247,6 +255,8 @@ module swf_pred (
+@@ -247,6 +255,8 @@
          wide_window <= (window_px[2:0] != 3'd0);
          tall_window <= (window_py[2:0] != 3'd0);
          pitch <= window_pitch;
@@ -273,7 +293,7 @@ index 8bc54bc..7c011ef 100644
          window_seq <= open_count;
      end
  
-@@ -274,7 +284,14 @@ module swf_pred (
+@@ -274,7 +284,14 @@
      end
  
      // TILE POSITION
@@ -282,30 +302,37 @@ index 8bc54bc..7c011ef 100644
 +    // inside or west and north of the picture. Tile 8 is the lower bound even
 +    // for a slot of width or height 0, so that no read lies below the base.
      wire         walk_advance = p0_advance & p0_walk;
-+    wire         inside_x = (tile_x[8:3] != 6'd0) & (tile_x < picture_last_x);
-+    wire         inside_y = (tile_y[8:3] != 6'd0) & (tile_y < picture_last_y);
++    wire         inside_x = (walk_x[8:3] != 6'd0) & (walk_x < picture_last_x);
++    wire         inside_y = (walk_y[8:3] != 6'd0) & (walk_y < picture_last_y);
 +    wire [8:0]   first_clamped_x = (first_tile_x[8:3] == 6'd0) ? 9'd8 : first_tile_x;
      wire         position_clock;
  
      swf_clock_gate u_position_gate (
-@@ -288,27 +305,35 @@ module swf_pred (
+@@ -286,29 +303,37 @@
+ 
+     always @(posedge position_clock) begin
          if (accept) begin
-             tile_x <= window_px[11:3];
-             tile_y <= window_py[11:3];
-+            clamped_x <= (window_px[11:6] == 6'd0) ? 9'd8 : window_px[11:3];
-+            clamped_y <= (window_py[11:6] == 6'd0) ? 9'd8 : window_py[11:3];
+-            tile_x <= window_px[11:3];
+-            tile_y <= window_py[11:3];
++            walk_x <= window_px[11:3];
++            walk_y <= window_py[11:3];
++            tile_x <= (window_px[11:6] == 6'd0) ? 9'd8 : window_px[11:3];
++            tile_y <= (window_py[11:6] == 6'd0) ? 9'd8 : window_py[11:3];
              column_index <= 5'd0;
              row_index <= 4'd0;
          end else if (column_end) begin
-             tile_x <= first_tile_x;
-             tile_y <= tile_y + 9'd1;
-+            clamped_x <= first_clamped_x;
-+            clamped_y <= clamped_y + {8'd0, inside_y};
+-            tile_x <= first_tile_x;
+-            tile_y <= tile_y + 9'd1;
++            walk_x <= first_tile_x;
++            walk_y <= walk_y + 9'd1;
++            tile_x <= first_clamped_x;
++            tile_y <= tile_y + {8'd0, inside_y};
              column_index <= 5'd0;
              row_index <= row_index + 4'd1;
          end else begin
-             tile_x <= tile_x + 9'd1;
-+            clamped_x <= clamped_x + {8'd0, inside_x};
+-            tile_x <= tile_x + 9'd1;
++            walk_x <= walk_x + 9'd1;
++            tile_x <= tile_x + {8'd0, inside_x};
              column_index <= column_index + 5'd1;
          end
      end
@@ -328,7 +355,7 @@ index 8bc54bc..7c011ef 100644
                          : {20'd0, pitch};
      wire [39:6]  row_sum = row_address + addend;
      wire         address_clock;
-@@ -331,7 +356,7 @@ module swf_pred (
+@@ -331,7 +356,7 @@
          if (accept) begin
              row_address <= window_base;
              pitch_shift <= {8'd0, window_pitch};
@@ -337,17 +364,6 @@ index 8bc54bc..7c011ef 100644
          end else begin
              row_address <= row_sum;
              pitch_shift <= {pitch_shift[20:0], 1'b0};
-@@ -421,8 +446,8 @@ module swf_pred (
-         p1_init <= p0_init;
-         p1_set <= p0_set;
-         p1_tag <= p0_tag;
--        p1_tile_x_low <= tile_x[2:0];
--        p1_tile_y_low <= tile_y[2:0];
-+        p1_tile_x_low <= clamped_x[2:0];
-+        p1_tile_y_low <= clamped_y[2:0];
-         p1_address <= p0_address;
-         p1_row <= row_index;
-         p1_column <= column_index;
 diff --git a/rtl/swf_regs.v b/rtl/swf_regs.v
 index 1fa1b06..05aa0ba 100644
 --- a/rtl/swf_regs.v
@@ -362,7 +378,7 @@ index 1fa1b06..05aa0ba 100644
      // SLOT REGISTER LAYOUT
      // Word w of a slot sits at 0x100 + 0x40 n + 4 w. Each function gives the
 diff --git a/rtl/swf_seq.v b/rtl/swf_seq.v
-index 14231d4..6ea365a 100644
+index 14231d4..0c73207 100644
 --- a/rtl/swf_seq.v
 +++ b/rtl/swf_seq.v
 @@ -11,6 +11,8 @@ module swf_seq (
@@ -374,18 +390,17 @@ index 14231d4..6ea365a 100644
      input  wire [13:0]  head_fill_count,
      input  wire [50:0]  map_ways,
      output wire         head_pop,
-@@ -25,7 +27,9 @@ module swf_seq (
-     output wire         read_parity,
+@@ -26,6 +28,9 @@ module swf_seq (
      output wire [7:0]   read_columns,
      output wire [63:0]  read_address,
--    output wire [7:0]   read_first_column,  // one-hot bank column of the beat's first tile
-+    output wire [14:0]  read_lane_columns,  // bank column of each lane
-+    output wire [4:0]   read_lane_west,
-+    output wire [4:0]   read_lane_east,
+     output wire [7:0]   read_first_column,  // one-hot bank column of the beat's first tile
++    output wire [2:0]   read_edge_column,  // bank column of the edge tile
++    output wire [4:0]   read_replicate,  // lanes outside the picture
++    output wire         read_edge_west,
      output wire [2:0]   read_byte_shift,
      output wire         read_last,
  
-@@ -51,11 +55,17 @@ module swf_seq (
+@@ -51,11 +56,17 @@ module swf_seq (
      reg  [5:0]  window_tile_x;  // tx0[5:0]
      reg  [2:0]  window_byte_shift;
      reg         window_ref_odd;
@@ -404,18 +419,17 @@ index 14231d4..6ea365a 100644
      reg  [3:0]  next_map_row;
  
      reg  [50:0] row_ways;
-@@ -64,7 +74,9 @@ module swf_seq (
-     reg         beat_parity;
+@@ -65,6 +76,9 @@ module swf_seq (
      reg  [7:0]  beat_columns;
      reg  [63:0] beat_address;
--    reg  [7:0]  beat_first_column;
-+    reg  [14:0] beat_lane_columns;
-+    reg  [4:0]  beat_lane_west;
-+    reg  [4:0]  beat_lane_east;
+     reg  [7:0]  beat_first_column;
++    reg  [2:0]  beat_edge_column;
++    reg  [4:0]  beat_replicate;
++    reg         beat_edge_west;
      reg  [2:0]  beat_byte_shift;
      reg         beat_last;
  
-@@ -117,6 +129,13 @@ module swf_seq (
+@@ -117,6 +131,13 @@ module swf_seq (
      end
  
      // WINDOW CONSTANTS
@@ -429,7 +443,7 @@ index 14231d4..6ea365a 100644
      wire constants_clock;
  
      swf_clock_gate u_constants_gate (
-@@ -130,9 +149,22 @@ module swf_seq (
+@@ -130,9 +151,22 @@ module swf_seq (
          window_tile_x <= head_px[8:3];
          window_byte_shift <= head_px[2:0];
          window_ref_odd <= head_ref[0];
@@ -452,7 +466,7 @@ index 14231d4..6ea365a 100644
      wire counters_clock;
  
      swf_clock_gate u_counters_gate (
-@@ -149,16 +181,16 @@ module swf_seq (
+@@ -149,16 +183,16 @@ module swf_seq (
              beat_index <= 2'd0;
              row <= 7'd0;
              row_in_tile <= head_py[2:0];
@@ -471,7 +485,7 @@ index 14231d4..6ea365a 100644
                  next_map_row <= pop ? 4'd0 : next_map_row + 4'd1;
              end
          end
-@@ -179,9 +211,14 @@ module swf_seq (
+@@ -179,8 +213,11 @@ module swf_seq (
      end
  
      // LANES
@@ -479,15 +493,12 @@ index 14231d4..6ea365a 100644
 +    // Lane i of a beat reads window tile column 4k + i, clamped to the
 +    // picture. Lanes west of it read tile 8 and lanes east of it tile XL.
      wire [39:0] lane_address;
-+    wire [14:0] lane_columns;
 +    wire [4:0]  lane_west;
 +    wire [4:0]  lane_east;
      wire        fifth_tile = (window_byte_shift != 3'd0);
-+    wire [4:0]  lane_used = {fifth_tile, 4'b1111};
      wire [2:0]  first_column = window_tile_x[2:0] + {beat_index[0], 2'b00} + {window_ref_odd, 1'b0};
  
-     genvar lane;
-@@ -193,15 +230,26 @@ module swf_seq (
+@@ -193,15 +230,39 @@ module swf_seq (
              wire [5:0] tile_x = window_tile_x + {1'b0, tile_column};
              /* verilator lint_on UNUSEDSIGNAL */
              wire [2:0] tile_group = tile_x[5:3];
@@ -502,44 +513,50 @@ index 14231d4..6ea365a 100644
  
 -            assign lane_address[8 * lane +: 8] = {set_row, way, row_in_tile[2:1]};
 +            assign lane_address[8 * lane +: 8] = {set_row, way, clamped_row[2:1]};
-+            assign lane_columns[3 * lane +: 3] = west ? {1'b0, window_ref_odd, 1'b0}
-+                                               : east ? east_column
-+                                               : first_column + LANE[2:0];
 +            assign lane_west[lane] = west;
 +            assign lane_east[lane] = east;
          end
      endgenerate
  
++    // EDGE TILE
++    // A beat never has lanes on both sides of a picture of 128 pixels or
++    // more, and its west lanes start at lane 0.
++    wire [4:0] replicate = lane_west | lane_east;
++    wire       edge_active = |replicate;
++    wire       edge_west = lane_west[0];
++    wire [2:0] edge_column = edge_west ? {1'b0, window_ref_odd, 1'b0} : east_column;
++
      // BANK COLUMNS
 -    wire [63:0] lane_address_wide = {24'd0, lane_address};
-+    // Lanes that share a bank column name one clamped tile and carry the same
-+    // address, so the column takes the OR of their addresses.
++    // Columns of lanes outside the picture stay idle, apart from the edge
++    // column. A column with no lane of the beat is read only as the edge
++    // column of a beat that lies wholly outside the picture, where lane 0 is
++    // clamped to the edge tile, so such a column takes lane 0's address.
++    // Without a fifth tile, lane 4 can name way map entry 16, which the walk
++    // leaves stale, so lane 4's column is treated the same way.
++    wire [7:0]  edge_address = lane_address[7:0];
++    wire [7:0]  fifth_address = fifth_tile ? lane_address[39:32] : edge_address;
++    wire [63:0] column_addresses = {edge_address, edge_address, edge_address, fifth_address, lane_address[31:0]};
++    wire [7:0]  replicate_wide = {3'd0, replicate};
      wire [7:0]  next_columns;
      wire [63:0] next_address;
  
-@@ -209,10 +257,18 @@ module swf_seq (
-     generate
+@@ -210,9 +271,12 @@ module swf_seq (
          for (column = 0; column < 8; column = column + 1) begin : g_column
              localparam [2:0] COLUMN = column;
--            wire [2:0] column_lane = COLUMN - first_column;
-+            wire [4:0] column_lanes;
+             wire [2:0] column_lane = COLUMN - first_column;
++            wire       lane_here = (column_lane < 3'd4) | ((column_lane == 3'd4) & fifth_tile);
++            wire       lane_inside = lane_here & ~replicate_wide[column_lane];
++            wire       edge_here = edge_active & (edge_column == COLUMN);
  
 -            assign next_columns[column] = (column_lane < 3'd4) | ((column_lane == 3'd4) & fifth_tile);
 -            assign next_address[8 * column +: 8] = lane_address_wide[8 * column_lane +: 8];
-+            for (lane = 0; lane < 5; lane = lane + 1) begin : g_match
-+                assign column_lanes[lane] = lane_used[lane] & (lane_columns[3 * lane +: 3] == COLUMN);
-+            end
-+
-+            assign next_columns[column] = |column_lanes;
-+            assign next_address[8 * column +: 8] = (lane_address[7:0] & {8{column_lanes[0]}})
-+                                                 | (lane_address[15:8] & {8{column_lanes[1]}})
-+                                                 | (lane_address[23:16] & {8{column_lanes[2]}})
-+                                                 | (lane_address[31:24] & {8{column_lanes[3]}})
-+                                                 | (lane_address[39:32] & {8{column_lanes[4]}});
++            assign next_columns[column] = lane_inside | edge_here;
++            assign next_address[8 * column +: 8] = column_addresses[8 * column_lane +: 8];
          end
      endgenerate
  
-@@ -231,10 +287,12 @@ module swf_seq (
+@@ -231,10 +295,13 @@ module swf_seq (
              beat_valid <= 1'b0;
          else
              beat_valid <= generating;
@@ -547,26 +564,25 @@ index 14231d4..6ea365a 100644
 +        beat_parity <= clamped_row[0];
          beat_columns <= next_columns;
          beat_address <= next_address;
--        beat_first_column <= 8'd1 << first_column;
-+        beat_lane_columns <= lane_columns;
-+        beat_lane_west <= lane_west;
-+        beat_lane_east <= lane_east;
+         beat_first_column <= 8'd1 << first_column;
++        beat_edge_column <= edge_column;
++        beat_replicate <= replicate;
++        beat_edge_west <= edge_west;
          beat_byte_shift <= window_byte_shift;
          beat_last <= last_beat;
      end
-@@ -256,7 +314,9 @@ module swf_seq (
-     assign read_parity = beat_parity;
+@@ -257,6 +324,9 @@ module swf_seq (
      assign read_columns = beat_columns;
      assign read_address = beat_address;
--    assign read_first_column = beat_first_column;
-+    assign read_lane_columns = beat_lane_columns;
-+    assign read_lane_west = beat_lane_west;
-+    assign read_lane_east = beat_lane_east;
+     assign read_first_column = beat_first_column;
++    assign read_edge_column = beat_edge_column;
++    assign read_replicate = beat_replicate;
++    assign read_edge_west = beat_edge_west;
      assign read_byte_shift = beat_byte_shift;
      assign read_last = beat_last;
  
 diff --git a/rtl/swf_top.v b/rtl/swf_top.v
-index a9b132a..8839c2a 100644
+index a9b132a..e978bca 100644
 --- a/rtl/swf_top.v
 +++ b/rtl/swf_top.v
 @@ -122,6 +122,8 @@ module swf_top #(
@@ -614,26 +630,24 @@ index a9b132a..8839c2a 100644
          .head_fill_count     (head_fill_count),
          .map_row             (map_row),
          .map_ways            (map_ways),
-@@ -342,12 +352,16 @@ module swf_top #(
-     );
+@@ -343,11 +353,16 @@ module swf_top #(
  
      // ROW READ
--    wire [7:0]    read_first_column;
-+    wire [14:0]   read_lane_columns;
-+    wire [4:0]    read_lane_west;
-+    wire [4:0]    read_lane_east;
+     wire [7:0]    read_first_column;
++    wire [2:0]    read_edge_column;
++    wire [4:0]    read_replicate;
++    wire          read_edge_west;
      wire [2:0]    read_byte_shift;
      wire          read_last;
      wire          capture_valid;
      wire [511:0]  capture_data;
--    wire [7:0]    capture_first_column;
-+    wire [14:0]   capture_lane_columns;
-+    wire [4:0]    capture_lane_west;
-+    wire [4:0]    capture_lane_east;
+     wire [7:0]    capture_first_column;
++    wire [4:0]    capture_replicate;
++    wire [7:0]    capture_edge_pixel;
      wire [2:0]    capture_byte_shift;
      wire          capture_last;
      wire          credit_return;
-@@ -360,6 +374,8 @@ module swf_top #(
+@@ -360,6 +375,8 @@ module swf_top #(
          .head_px              (head_px),
          .head_py              (head_py),
          .head_ref             (head_ref),
@@ -642,47 +656,41 @@ index a9b132a..8839c2a 100644
          .head_fill_count      (head_fill_count),
          .map_ways             (map_ways),
          .head_pop             (head_pop),
-@@ -370,7 +386,9 @@ module swf_top #(
-         .read_parity          (read_parity),
+@@ -371,6 +388,9 @@ module swf_top #(
          .read_columns         (read_columns),
          .read_address         (read_address),
--        .read_first_column    (read_first_column),
-+        .read_lane_columns    (read_lane_columns),
-+        .read_lane_west       (read_lane_west),
-+        .read_lane_east       (read_lane_east),
+         .read_first_column    (read_first_column),
++        .read_edge_column     (read_edge_column),
++        .read_replicate       (read_replicate),
++        .read_edge_west       (read_edge_west),
          .read_byte_shift      (read_byte_shift),
          .read_last            (read_last),
          .credit_return        (credit_return)
-@@ -384,7 +402,9 @@ module swf_top #(
-         .read_parity          (read_parity),
+@@ -385,6 +405,9 @@ module swf_top #(
          .read_columns         (read_columns),
          .read_address         (read_address),
--        .read_first_column    (read_first_column),
-+        .read_lane_columns    (read_lane_columns),
-+        .read_lane_west       (read_lane_west),
-+        .read_lane_east       (read_lane_east),
+         .read_first_column    (read_first_column),
++        .read_edge_column     (read_edge_column),
++        .read_replicate       (read_replicate),
++        .read_edge_west       (read_edge_west),
          .read_byte_shift      (read_byte_shift),
          .read_last            (read_last),
          .drain_valid          (drain_valid),
-@@ -394,7 +414,9 @@ module swf_top #(
-         .drain_accept         (drain_accept),
+@@ -395,6 +418,8 @@ module swf_top #(
          .capture_valid        (capture_valid),
          .capture_data         (capture_data),
--        .capture_first_column (capture_first_column),
-+        .capture_lane_columns (capture_lane_columns),
-+        .capture_lane_west    (capture_lane_west),
-+        .capture_lane_east    (capture_lane_east),
+         .capture_first_column (capture_first_column),
++        .capture_replicate    (capture_replicate),
++        .capture_edge_pixel   (capture_edge_pixel),
          .capture_byte_shift   (capture_byte_shift),
          .capture_last         (capture_last)
      );
-@@ -405,7 +427,9 @@ module swf_top #(
-         .scan_en              (scan_en),
+@@ -406,6 +431,8 @@ module swf_top #(
          .capture_valid        (capture_valid),
          .capture_data         (capture_data),
--        .capture_first_column (capture_first_column),
-+        .capture_lane_columns (capture_lane_columns),
-+        .capture_lane_west    (capture_lane_west),
-+        .capture_lane_east    (capture_lane_east),
+         .capture_first_column (capture_first_column),
++        .capture_replicate    (capture_replicate),
++        .capture_edge_pixel   (capture_edge_pixel),
          .capture_byte_shift   (capture_byte_shift),
          .capture_last         (capture_last),
          .credit_return        (credit_return),
