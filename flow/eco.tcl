@@ -911,6 +911,8 @@ global_route -start_incremental
 set locked [lock_untouched]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,vt_swap
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    > [file join $out_dir sized_timing.rpt]
 if {[sta::worst_slack -max -scene slow] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,buffer,vt_swap
 }
