@@ -9,13 +9,11 @@ handed off at the level ``swf_eco``, which reads reference pictures stored
 without padding. Its ports, registers and protocols are described in
 Achernar-SWF interface.
 
-The figures of ``swf_eco`` come from the full sign-off run on change run 4
-(commit 717d98a), and the base figures beside them from the full sign-off run
-on layout 6, the base layout that the change starts from. That run of
-``swf_eco`` failed the clock slew limit on 30 clock pins of new flops (97 ps
-at TT against 60), which also raises its clock skew to 157 ps. Until that is
-mended the block is not signed off, and its clock figures are not final.
-Per-clock arrival ranges and skews were not derived for ``swf_eco``.
+The figures of ``swf_eco`` come from the full sign-off run on change run 7
+(commit a212fdb, recorded at commit 8eebcb9), and the base figures
+beside them from the full sign-off run on layout 6, the base layout that the
+change starts from. The arrival ranges and skews per clock are the spread of
+the register clock pins in each run's timing report.
 
 Views
 -----
@@ -130,50 +128,55 @@ the port skew the largest distance of a register on a port from the mean.
      - SS
      - 275.0 ps
      - 281.0 ps
-     - 276.3 ps
+     - 276.8 ps
      - 281.1 ps
    * - Arrival range
      - SS
      - 259.2 to 314.3 ps
      - 267.5 to 288.2 ps
-     - not derived
-     - not derived
+     - 259.4 to 340.5 ps
+     - 267.5 to 288.2 ps
    * - Skew
      - SS
      - 55.1 ps
      - 20.7 ps
-     - 157.3 ps (both clocks)
-     - 157.3 ps (both clocks)
+     - 81.1 ps
+     - 20.7 ps
    * - Port skew
      - SS
      - 26.9 ps
      - 13.1 ps
-     - 26.3 ps (both clocks)
-     - 26.3 ps (both clocks)
+     - 25.5 ps
+     - 13.2 ps
    * - Insertion delay
      - FF
      - 163.2 ps
      - 162.2 ps
-     - 163.9 ps
+     - 164.1 ps
      - 162.2 ps
    * - Arrival range
      - FF
      - 152.3 to 176.1 ps
      - 151.3 to 167.2 ps
-     - not derived
-     - not derived
+     - 152.4 to 191.4 ps
+     - 151.4 to 167.2 ps
    * - Skew
      - FF
      - 23.8 ps
      - 15.9 ps
-     - not derived
-     - not derived
+     - 38.9 ps
+     - 15.9 ps
    * - Port skew
      - FF
      - 9.5 ps
      - 5.9 ps
-     - not derived
-     - not derived
+     - 9.8 ps
+     - 5.9 ps
+
+In ``swf_eco`` the latest registers of ``clk`` (up to 340.5 ps at SS) are
+the window records' new picture size flops. They hang on leaf buffers of their
+own below their record's clock gate, one buffer deeper than the base's
+registers there, and no port register is among them.
 
 The port budgets count from the mean register arrival. The SoC should
 therefore clock its registers on the block's interfaces at the block's
@@ -391,49 +394,49 @@ and ``scan_en`` at 0.
      - inverted
    * - 6
      - ``clk``
-     - 1,322
-     - true
+     - 1,327
+     - inverted
    * - 7
      - ``clk``
-     - 1,337
+     - 1,273
      - inverted
    * - 8
      - ``clk``
-     - 1,286
+     - 1,390
      - true
    * - 9
      - ``clk``
-     - 1,465
+     - 1,415
      - inverted
    * - 10
      - ``clk``
-     - 1,282
+     - 1,292
      - true
    * - 11
      - ``clk``
-     - 1,287
-     - inverted
+     - 1,280
+     - true
    * - 12
      - ``clk``
-     - 1,285
-     - inverted
+     - 1,272
+     - true
    * - 13
      - ``clk``
-     - 1,282
+     - 1,272
      - true
    * - 14
      - ``clk``
-     - 1,275
-     - inverted
+     - 1,272
+     - true
    * - 15
      - ``clk``
      - 1,272
      - true
 
-These are the chains of ``swf_eco``, from its scan shift check. The late
-change put its 405 new flops into the chains nearest to them, so chains 6 to
-15 are no longer balanced (1,272 to 1,465 flops, against 1,272 and 1,273 in
-the base).
+These are the chains of ``swf_eco``, from its scan shift check on change run
+7. The change put its 345 new flops into the chains nearest to them, so
+chains 6 and 8 to 11 hold more than the base's 1,272 or 1,273 flops (up to
+1,415). New flops that share a leaf buffer are chained together.
 
 Every scan flop has only an inverted output, so a chain with an odd number of
 flops inverts its pattern.

@@ -99,6 +99,33 @@ decided something is named in the last column.
      - 0
      - 11,743
      - Late change
+   * - Change run 5 (on layout 6)
+     - GDS; sign-off timing, clocks, frozen and goals; two goals missed
+     - +41.8
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - not recorded
+     - Late change
+   * - Change run 6 (on layout 6)
+     - GDS; sign-off frozen and goals only; two goals missed
+     - +22.0 (global routes)
+     - 0
+     - +0.0 (global routes)
+     - 0
+     - 0
+     - not recorded
+     - Late change
+   * - Change run 7 (on layout 6)
+     - GDS, full sign-off; goals met, failed only on their stale pending rows
+     - +34.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 11,608
+     - Late change
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
 of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's
@@ -136,5 +163,7 @@ Records
 Continuous integration
 ----------------------
 
-CI runs ``make ci`` on every landing and aims at 20 minutes. The last CI run,
-on the landing of commit 35e7160, passed in 875 s (14 min 35 s).
+CI runs ``make ci`` on every landing and aims at 20 minutes. The CI run on
+the landing of commit 35e7160 passed in 875 s (14 min 35 s). The next one,
+on the landing of commit 86d47a4, added the change's function checks beside
+the base's and its early sign-off run, and passed in 1,075 s (17 min 55 s).

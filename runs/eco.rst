@@ -293,68 +293,220 @@ before the new cells are spread, so a flop can end far from the leaf it took.
 The fix for the next run is to hook the new flops after spreading, onto the
 nearest leaf, and to give a leaf that takes several of them its own buffer.
 
+Change run 5: clocks hung after spreading
+-----------------------------------------
+
+Run 5 is ``make eco`` at commit 8abb5b1 on layout 6, with the RTL patch of
+run 4. Three changes went into the stage:
+
+- The new flops are hung on the clock tree after the new cells are spread and
+  legalized. A flop takes the nearest leaf of its clock's tree when one of the
+  leaf's sinks lies within 10 um and the leaf has taken fewer than two new
+  flops. The other flops are grouped by place (up to 12 within 20 um), and each
+  group gets a buffer of its own, a copy of the nearest leaf's buffer fed from
+  that buffer's input, so that it sits at the same depth of the tree.
+- A stitched new flop can take the next one into the chain, so the flops of a
+  new leaf buffer chain among themselves. In a first trial without this, 248
+  scan links from those groups into base flops on other leaves took 504 hold
+  buffers.
+- Setup repair first only sizes cells and swaps their threshold voltage, and
+  buffers only where that leaves a miss. It no longer takes out base buffers.
+
+.. code-block:: text
+
+   cells added         5754 (5706 new, 48 from spares)
+   cells removed       3004 (2894 dead cells, 35 registers, the rest ties of used spares or repair)
+   flops on tree leaves 49
+   leaf buffers added  44
+   setup WNS at slow   22.7 ps (base 66.9, after the edits -345.7)
+   worst hold at fast  0.9 ps (after the edits -29.6, 145 hold buffers)
+
+Setup repair added 726 buffers, against 991 in run 4, and took out none of the
+base's (231 in run 4). The second round ran for a hold miss of -0.7 ps and
+ended at +0.4 ps on global-route parasitics.
+
+``signoff run signoff/swf_eco.toml --only parasitics,slack,electrical,clocks,frozen,goals``
+on this layout passed the clock slew, which had failed in run 4:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 271 s
+   PASS  electrical   13 of 13 items passed, 510 s
+   PASS  parasitics   3 of 3 items passed, 513 s
+   PASS  slack        36 of 36 items passed, 517 s
+   FAIL  clocks       16 of 17 items passed, 1368 s
+         fail pending/slew/*: nothing fails under the pending row swf_eco:clocks:slew/*: remove the row
+         fail cells_added: 5707 (at most 4000)
+         fail nets_rerouted: 12327 (at most 8000)
+
+The worst clock slew is 33.6 ps, and the clock skew 93 ps (157 ps in run 4).
+Setup is +41.8 ps at SS and hold +1.3 ps at FF. ``make eco-checks`` passed,
+and the chains of ``clk`` now hold 1,266 to 1,406 flops (up to 1,465 in run
+4).
+
+Change runs 6 and 7: the patch restructured
+-------------------------------------------
+
+Run 5 still added 5,707 cells and rerouted 12,327 nets by sign-off's count,
+against the change's goals of 4,000 and 8,000. The stage copies the cone of
+every changed endpoint, and 4,147 of the added cells were copied cones, where
+the plan had estimated 2,500. Two parts of the patch rebuilt large cones whose
+function the change did not need to touch:
+
+- ``u_align`` (2,013 cells). The patch selected each lane's own bank column
+  by a 3-bit code and then replicated, so all 312 rotate bits were
+  synthesized anew, and the base's rotate (most of the 2,894 dead cells)
+  was swept.
+- ``u_pred`` (1,392 cells). P0 read the new clamp registers in place of
+  ``tile_x`` and ``tile_y``, so the set, the tag, the 64-way pinned flag
+  select and the scrub compare behind them came out as changed cones.
+
+Two smaller levers were tried first. Re-synthesizing run 4's copied cone for
+area alone, outside the flow, gave 3,834 cells (9% fewer), and the same on
+run 6's cone 2,684 of 2,808; neither closes the gap, and the logic is
+slower, so it was not taken. Letting setup repair also size the base drivers
+of nets with new loads (run 6 trial) resized 421 cells and added 818
+buffers instead of 740, so it was dropped as well.
+
+The patch was then restructured (commit 61f75ca), with the function at the
+ports unchanged:
+
+- Lanes read the base's bank columns. A beat reads the columns of its lanes
+  inside the picture and the edge column, the edge pixel is selected in
+  cycle 3, and a per-byte select behind the base's rotate replicates it. The
+  rotate's result is a kept net: with the edge pixel taken from the captured
+  words, the extra loads made synthesis group the rotate differently, and
+  the stage kept none of it (about 1,700 new cells in ``u_align``).
+- ``tile_x`` and ``tile_y`` hold the clamped position, and new registers
+  ``walk_x`` and ``walk_y`` the unclamped one, so everything that P0 reads
+  is the base's logic.
+
+Run 6 is the first part alone (the aligner) with run 5's stage, and run 7 is
+``make eco`` at commit a212fdb with both parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage record)
+     - Run 5
+     - Run 6
+     - Run 7
+   * - Changed endpoints
+     - 915
+     - 855
+     - 827
+   * - Copied cone cells, ``u_align`` / ``u_pred`` / ``u_seq`` / all
+     - 2,013 / 1,392 / 617 / 4,195
+     - 352 / 1,623 / 630 / 2,808
+     - 352 / 474 / 630 / 1,666
+   * - Cells added (new, from spares)
+     - 5,754 (5,706, 48)
+     - 4,174 (4,129, 45)
+     - 2,417 (2,370, 47)
+   * - Cells removed
+     - 3,004
+     - 1,115
+     - 720
+   * - Setup buffers, hold buffers, clock leaf buffers
+     - 726, 145, 44
+     - 740, 157, 40
+     - 157, 135, 39
+   * - Setup after the edits, after the stage (global routes)
+     - -345.7, +22.7 ps
+     - -296.8, +22.0 ps
+     - -236.1, +21.6 ps
+   * - Cells added, nets rerouted (sign-off ``frozen``)
+     - 5,707, 12,327
+     - 4,129, 8,898
+     - 2,370, 4,898
+
+Sign-off's ``nets_rerouted`` counts every net that the change makes or
+removes, besides the kept nets whose wires changed, so it follows the cells
+added and removed. The nets of the start and final DEF that the ``frozen``
+check wrote for run 4 show it: 5,767 nets were new, 3,006 were gone and 3,633
+kept nets had other wires (2,935 of them had gained or lost a pin), 12,406 in
+all.
+
 Before and after
 ----------------
 
-Figures of the full sign-off runs: layout 6 (commit 4620d7e) for the base and
-change run 4 (commit 717d98a) for the change, both recorded in
-``runs/signoff.csv``.
+Figures of the full sign-off runs: layout 6 (commit 4620d7e) for the base,
+change run 4 (commit 717d98a) and change run 7 (commit a212fdb, recorded in
+``runs/signoff.csv`` at commit 8eebcb9) for the change.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base ``swf``
-     - Change ``swf_eco``
+     - Change run 4
+     - Change run 7
    * - Verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF FAIL`` (clocks, goals)
+     - ``SIGNOFF FAIL``, only on the two pending rows of the goals, which it met
    * - Cells after synthesis (sign-off count)
      - 44,084
      - 45,679
+     - 45,313
    * - Placed cells, cell area
      - 59,116, 11,346 um2
      - 61,780, 11,743 um2
+     - 60,766, 11,608 um2
    * - Utilization after routing
      - 59.9%
      - 60.9%
+     - 60.6%
    * - Setup, SS / TT / FF
      - +38.4 / +173.8 / +240.3 ps
      - +42.3 / +172.8 / +239.5 ps
+     - +34.0 / +172.4 / +239.6 ps
    * - Hold, SS / TT / FF
      - +23.5 / +16.0 / +8.2 ps
      - +14.2 / +7.6 / +1.5 ps
+     - +10.3 / +6.3 / +1.3 ps
    * - Clock latency, clock skew, port skew
      - 281, 55.1, 26.9 ps
      - 281, 157.3, 26.3 ps
+     - 281, 81.1, 25.5 ps
    * - Clock slew, worst
      - 31.4 ps
      - 97.1 ps at TT (limit 60)
+     - 31.4 ps
    * - Wire length
      - 575,620 um
      - 610,691 um
+     - 595,348 um
    * - Router violations, DRC
+     - 0, none
      - 0, none
      - 0, none
    * - Drop, VDD / VSS
      - 1.64% / 1.43%
      - 1.64% / 1.42%
+     - 1.64% / 1.42%
    * - Power
      - 119.2 mW
      - 119.7 mW
+     - 119.4 mW
    * - Cells added, removed, resized, moved
      -
      - 5,668, 3,004, 9, 9
+     - 2,370, 720, 0, 0
    * - Nets rerouted
      -
      - 12,406
+     - 4,898
    * - Bench: hit rate, four cameras
      - 320, 543.2 cycles a window
+     - 320, 453.2 cycles a window
      - 320, 453.2 cycles a window
    * - Coverage, mutants
      - 100% / 98.4%, 30 of 30 and 20 of 20
      - 100% / 99.8%, 30 of 30 and 20 of 20
+     - 100% / 99.75%, 29 of 30 and 20 of 20
 
-Not run: ``make signoff`` from a clean checkout with both levels, so no run
-time or memory of the two levels together is recorded. Drop and power rest on
-typical-only SRAM models and are estimates.
+Hold at FF is +1.3 ps, on the margin that the stage's hold padding leaves
+(10 ps on global routes). The one surviving mutant of run 7 (``column_lane ==
+3'd4`` stuck at 1 in ``swf_seq``) only adds a bank read that the ports do not
+show. Drop and power rest on typical-only SRAM models and are estimates.
