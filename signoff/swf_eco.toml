@@ -14,6 +14,15 @@ start = "build/swf/final/swf_top.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "the late change keeps the base die, core, pin shapes and pin order, as the requirements ask"
 
+# SEQUENCER BENCH
+# The bank columns that a beat reads are not seen at the ports, and the design's bench must not
+# reach inside the design because it also runs on the netlists. A bench of the sequencer alone
+# checks every beat's reads against the row read rules for the coverage and mutant checks.
+[[extra_bench]]
+top = "swf_seq_tb"
+files = ["build/eco/src/tb/swf_ref_model.sv", "build/eco/src/tb/unit/swf_seq_tb.sv"]
+plusargs = ["+seed=1"]
+
 # GOALS OF THE CHANGE
 # Set from the plan before the first change run: about 300 flops and 2,500 cells of new cones with
 # their repair buffers, legalization moves near the new cells only, and the nets of the changed
