@@ -57,8 +57,10 @@ $(ECO_BUILD)/route/compare.sha: $(ECO_BASE_SYNTH)/swf_top.v $(ECO_BASE_FINAL)/sw
         $(ECO_BUILD)/synth/swf_top.v flow/eco_compare.py FORCE
 	$(content_stamp)
 
+# The comparison walks sets of nets, whose order follows the string hash, and picks the first of
+# equal nets. The hash seed is fixed so that the edit list, and the layout, repeat exactly.
 $(ECO_BUILD)/route/edits.tcl: $(ECO_BUILD)/route/compare.sha
-	python3 flow/eco_compare.py --base $(ECO_BASE_SYNTH)/swf_top.v \
+	PYTHONHASHSEED=0 python3 flow/eco_compare.py --base $(ECO_BASE_SYNTH)/swf_top.v \
 	    --patched $(ECO_BUILD)/synth/swf_top.v --layout $(ECO_BASE_FINAL)/swf_top.v \
 	    --liberty $(ECO_LIBERTY) --report $(ECO_BUILD)/route/compare.txt --out $@
 
