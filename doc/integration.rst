@@ -19,8 +19,10 @@ Views
 -----
 
 ``make views`` builds the views from the final layout of the level into
-``build/views/``, and copies the LEF and the three Liberty models into
-``views/``, where they are committed.
+``build/views/``. ``make update-views`` copies the LEF and the three Liberty
+models into ``views/``, where they are committed; the build itself never
+writes ``views/``, so that sign-off compares the committed views with the
+built ones.
 
 .. list-table::
    :header-rows: 1

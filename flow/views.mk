@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 # VIEWS_LEVEL is the build folder of the level that is handed off, and VIEWS_DIR takes the
-# views. The LEF and the Liberty models are also copied into views/, where they are committed.
+# views. The LEF and the Liberty models are committed in views/; `make update-views` copies the
+# built ones there. The build never writes views/ itself, so that sign-off's comparison of the
+# committed views with the built ones compares two different files.
 VIEWS_LEVEL ?= build/eco
 VIEWS_DIR ?= build/views
 VIEWS_BASE ?= build/swf
@@ -15,9 +17,11 @@ VIEWS_FILES := $(VIEWS_DIR)/swf_top.gds $(VIEWS_DIR)/swf_top.v $(VIEWS_DIR)/swf_
                $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(VIEWS_SDC)))
 COMMITTED_VIEWS := views/swf_top.lef $(foreach corner,$(VIEWS_CORNERS),views/swf_top_$(corner).lib)
 
-.PHONY: views check-views check-pin-order pin-table
+.PHONY: views update-views check-views check-pin-order pin-table
 
 views: $(VIEWS_FILES)
+
+update-views: $(VIEWS_FILES)
 	@for view in $(notdir $(COMMITTED_VIEWS)); do \
 	    cmp -s $(VIEWS_DIR)/$$view views/$$view || cp $(VIEWS_DIR)/$$view views/$$view; \
 	done
