@@ -763,6 +763,63 @@ while {[llength $strays]} {
         hang_on [lindex $stray 0] $net
     }
     lappend leaf_buffers "[$buffer getName] ([$master getName], [llength $group] flops, fed from [$feed getName])"
+    dict incr gate_feeds $feed
+}
+
+# A clock gate of the base was sized for the leaves below it. Where new leaf buffers hang on a
+# gate's output, the gate is resized in proportion to its loads, up to ICGx5: on change run 7's
+# stage the record gates (ICGx1) drove four or five leaf buffers each with a clock slew of
+# 160 ps at SS, which put the records' new flops 24 ps later than the rest of the tree.
+# The registers below a resized gate launch and capture at a new time, so their hold ends, and
+# the ends that they launch, count as touched by the change and get the full hold margin below.
+proc mark_sinks_below {net} {
+    global reclocked_sink
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach clock_net $frontier {
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_buffer $inst]} {
+                    set output [$inst getFirstOutput]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } else {
+                    set reclocked_sink([$inst getName]) 1
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+
+set gates_resized {}
+dict for {feed added} [expr {[info exists gate_feeds] ? $gate_feeds : {}}] {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set gate [$driver getInst]
+    set gate_master [[$gate getMaster] getName]
+    if {![regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $gate_master -> strength flavour]} {
+        continue
+    }
+    set loads [expr {[llength [$feed getITerms]] - 1}]
+    set before [expr {max(1, $loads - $added)}]
+    set size [expr {min(5, int(ceil(double($strength) * $loads / $before)))}]
+    if {$size > $strength} {
+        set new_master [$db findMaster ICGx${size}_$flavour]
+        if {$new_master eq "NULL"} {
+            error "eco: no master ICGx${size}_$flavour for [$gate getName]"
+        }
+        $gate swapMaster $new_master
+        mark_sinks_below $feed
+        lappend gates_resized "[$gate getName] ($gate_master to [$new_master getName], $loads loads, $added new)"
+    }
 }
 
 # A flop whose clock changed moves to the nearest leaf with room below its new clock.
@@ -861,10 +918,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 # repair command would also pad every base end under the margin, some 1,900 buffers on paths
 # that the change never touched, and so runs only for misses left over.
 proc touched_end {pin} {
-    global base_master base_pins
+    global base_master base_pins reclocked_sink
     set iterm [sta::sta_to_db_pin $pin]
     if {![string match *dbITerm $iterm] || [$iterm getNet] eq "NULL" ||
-        ![info exists base_master([[$iterm getInst] getName])]} {
+        ![info exists base_master([[$iterm getInst] getName])] ||
+        [info exists reclocked_sink([[$iterm getInst] getName])]} {
         return 1
     }
     set net [$iterm getNet]
@@ -872,6 +930,12 @@ proc touched_end {pin} {
         return 1
     }
     expr {$base_pins([$net getName]) ne [net_pins $net]}
+}
+
+proc reclocked_start {pin} {
+    global reclocked_sink
+    set iterm [sta::sta_to_db_pin $pin]
+    expr {[string match *dbITerm $iterm] && [info exists reclocked_sink([[$iterm getInst] getName])]}
 }
 
 proc pad_hold_ends {margin passes} {
@@ -882,7 +946,8 @@ proc pad_hold_ends {margin passes} {
         set padded 0
         foreach end $ends {
             set pin [get_property $end endpoint]
-            if {[get_property $end slack] >= 0.0 && ![touched_end $pin]} {
+            if {[get_property $end slack] >= 0.0 && ![touched_end $pin] &&
+                ![reclocked_start [get_property $end startpoint]]} {
                 continue
             }
             if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
@@ -1034,6 +1099,10 @@ foreach channel [list stdout $record] {
     puts $channel "flops on tree leaves $hung_on_leaves"
     puts $channel "leaf buffers added  [llength $leaf_buffers]"
     foreach line $leaf_buffers {
+        puts $channel "    $line"
+    }
+    puts $channel "clock gates resized [llength $gates_resized]"
+    foreach line $gates_resized {
         puts $channel "    $line"
     }
     puts $channel "spares used         [llength $spare_names] ($groups)"
