@@ -143,15 +143,31 @@ eco-early: $(ECO_BUILD)/synth/swf_top.v
 ECO_CHECK_VARIABLES = SCAN_NETLIST=$(ECO_BUILD)/final/swf_top.v TARGETS_DEF=$(ECO_BUILD)/final/swf_top.def \
                       CHECKS_DIR=build/checks_eco RTL="$(ECO_RTL)"
 
-.PHONY: eco-early eco-checks eco-check-scan-shift eco-check-four-state eco-check-targets
+.PHONY: eco-early eco-checks eco-check-scan-shift eco-check-four-state eco-check-targets \
+        eco-check-sequencer
 
-eco-checks: eco-check-scan-shift eco-check-four-state eco-check-targets
+eco-checks: eco-check-scan-shift eco-check-four-state eco-check-targets eco-check-sequencer
 
 eco-check-scan-shift eco-check-targets:
 	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARIABLES)
 
 eco-check-four-state: eco-sources
 	$(MAKE) check-four-state $(ECO_CHECK_VARIABLES)
+
+# SEQUENCER BENCH
+# The sequencer's own bench checks each beat's bank reads against the row read rules on the
+# patched unit. Sign-off draws its mutants in the flattened top, which this bench does not
+# instantiate, so the bench also runs here, where SEQUENCER_RTL can point at a changed unit.
+# Only a last line of BENCH PASS passes.
+SEQUENCER_RTL ?= $(ECO_BUILD)/src/rtl/swf_seq.v
+SEQUENCER_LOG := build/checks_eco/sequencer/simulation.log
+eco-check-sequencer: eco-sources
+	@mkdir -p $(dir $(SEQUENCER_LOG))
+	@$(call simulate,swf_seq_tb,$(SEQUENCER_RTL) $(ECO_BUILD)/src/rtl/swf_clock_gate.v \
+	    tb/models/ICGx1_ASAP7_75t_L.v $(ECO_BUILD)/src/tb/swf_ref_model.sv \
+	    $(ECO_BUILD)/src/tb/unit/swf_seq_tb.sv,+seed=1) > $(SEQUENCER_LOG) 2>&1; \
+	    status=$$?; grep -v warning $(SEQUENCER_LOG) | tail -3; \
+	    test $$status -eq 0 && test "$$(tail -1 $(SEQUENCER_LOG))" = "BENCH PASS"
 
 # HAND-OFF VIEWS
 include flow/views.mk
