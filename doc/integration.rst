@@ -9,8 +9,9 @@ handed off at the level ``swf_eco``, which reads reference pictures stored
 without padding. Its ports, registers and protocols are described in
 Achernar-SWF interface.
 
-The figures of ``swf_eco`` come from the full sign-off run on change run 7
-(commit a212fdb, recorded at commit 8eebcb9), and the base figures
+The figures of ``swf_eco`` come from the full sign-off run on change run 8
+(``make eco`` with the stage of commit 4a9dba0, recorded in
+``runs/signoff.csv``), and the base figures
 beside them from the full sign-off run on layout 6, the base layout that the
 change starts from. The arrival ranges and skews per clock are the spread of
 the register clock pins in each run's timing report.
@@ -130,55 +131,55 @@ the port skew the largest distance of a register on a port from the mean.
      - SS
      - 275.0 ps
      - 281.0 ps
-     - 276.8 ps
+     - 275.9 ps
      - 281.1 ps
    * - Arrival range
      - SS
      - 259.2 to 314.3 ps
      - 267.5 to 288.2 ps
-     - 259.4 to 340.5 ps
+     - 259.3 to 314.7 ps
      - 267.5 to 288.2 ps
    * - Skew
      - SS
      - 55.1 ps
      - 20.7 ps
-     - 81.1 ps
+     - 55.4 ps
      - 20.7 ps
    * - Port skew
      - SS
      - 26.9 ps
      - 13.1 ps
-     - 25.5 ps
+     - 26.3 ps
      - 13.2 ps
    * - Insertion delay
      - FF
      - 163.2 ps
      - 162.2 ps
-     - 164.1 ps
+     - 163.7 ps
      - 162.2 ps
    * - Arrival range
      - FF
      - 152.3 to 176.1 ps
      - 151.3 to 167.2 ps
-     - 152.4 to 191.4 ps
+     - 152.4 to 177.6 ps
      - 151.4 to 167.2 ps
    * - Skew
      - FF
      - 23.8 ps
      - 15.9 ps
-     - 38.9 ps
+     - 25.1 ps
      - 15.9 ps
    * - Port skew
      - FF
      - 9.5 ps
      - 5.9 ps
-     - 9.8 ps
+     - 10.1 ps
      - 5.9 ps
 
-In ``swf_eco`` the latest registers of ``clk`` (up to 340.5 ps at SS) are
-the window records' new picture size flops. They hang on leaf buffers of their
-own below their record's clock gate, one buffer deeper than the base's
-registers there, and no port register is among them.
+In ``swf_eco`` the window records' new picture size flops hang on leaf
+buffers of their own below their record's clock gate, which the change
+resized for the added loads, so they arrive with the base's registers there;
+the latest register of ``clk`` at SS is a base register of the predictor.
 
 The port budgets count from the mean register arrival. The SoC should
 therefore clock its registers on the block's interfaces at the block's
@@ -404,19 +405,19 @@ and ``scan_en`` at 0.
      - inverted
    * - 8
      - ``clk``
-     - 1,390
+     - 1,386
      - true
    * - 9
      - ``clk``
-     - 1,415
-     - inverted
+     - 1,416
+     - true
    * - 10
      - ``clk``
-     - 1,292
-     - true
+     - 1,293
+     - inverted
    * - 11
      - ``clk``
-     - 1,280
+     - 1,282
      - true
    * - 12
      - ``clk``
@@ -436,9 +437,9 @@ and ``scan_en`` at 0.
      - true
 
 These are the chains of ``swf_eco``, from its scan shift check on change run
-7. The change put its 345 new flops into the chains nearest to them, so
+8. The change put its 345 new flops into the chains nearest to them, so
 chains 6 and 8 to 11 hold more than the base's 1,272 or 1,273 flops (up to
-1,415). New flops that share a leaf buffer are chained together.
+1,416). New flops that share a leaf buffer are chained together.
 
 Every scan flop has only an inverted output, so a chain with an odd number of
 flops inverts its pattern.

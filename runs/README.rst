@@ -126,6 +126,15 @@ decided something is named in the last column.
      - 0
      - 11,608
      - Late change
+   * - Change run 8 (on layout 6)
+     - GDS, full sign-off, SIGNOFF PASS
+     - +34.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,606
+     - Late change
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
 of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's

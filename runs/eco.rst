@@ -427,12 +427,89 @@ check wrote for run 4 show it: 5,767 nets were new, 3,006 were gone and 3,633
 kept nets had other wires (2,935 of them had gained or lost a pin), 12,406 in
 all.
 
+Change run 8: repeatable builds, and the clock gates of new leaf buffers
+-----------------------------------------------------------------------
+
+A clean-checkout ``make -j2 signoff`` of commit 5d3bb77 gave ``SIGNOFF
+PASS`` on both levels, but its change stage added 2,409 new cells where run 7
+had added 2,370, from identical synthesis netlists and the same 1,666 cone
+cells. Two faults lay behind it:
+
+- The netlist comparison picks the first of equal nets while it walks sets,
+  whose order follows Python's string hash, so each build made a different
+  edit list. The hash seed is now fixed (commit 086d8aa). Run on the
+  netlists of one build, the comparison wrote the same edit list twice with
+  seed 0 and the build's own, and a different one (22 lines of diff) with
+  seed 1.
+- ``make views`` copied the built Liberty models over the committed ones, so
+  the clean checkout was left modified and sign-off's ``rebuilt`` check
+  compared each built view with itself. The copy is now ``make
+  update-views`` (commit 76c6401).
+
+The next clean-checkout ``make -j2 signoff`` (commit 5d28bd4, 37 min) then
+gave ``SIGNOFF PASS`` on ``swf`` and failed ``swf_eco`` only on ``rebuilt``:
+the SS model's clock tree path of ``clk`` was 372.9 ps against the 348.9 ps
+of run 7's committed model. The latest registers were the new picture size
+flops of ``u_look.g_record[2]``. Their clock passes the record's clock gate
+(ICGx1) and a new leaf buffer, and the gate drove four BUFx12 leaf buffers of
+the change and the base's own, 12.9 fF with a slew of 160.7 ps at SS. Each
+record gate and three other gates of the predictor and sequencer had taken
+one to four new leaf buffers; the base had sized them for one. The late
+arrival also drew 171 hold buffers.
+
+The stage now resizes a clock gate that takes new leaf buffers in
+proportion to its loads, up to ICGx5, and counts the registers below a
+resized gate, and the ends that they launch, as touched by the change, so
+that they get the full hold margin (commit 4a9dba0). Run 8 is ``make eco``
+with that stage on layout 6's final database:
+
+.. code-block:: text
+
+   cells added         2355 (2310 new, 45 from spares)
+   cells removed       718 (646 dead cells, 3 registers, the rest ties of used spares or repair)
+   cells resized       11
+   flops on tree leaves 52
+   leaf buffers added  39
+   clock gates resized 11 (eight record gates ICGx1 to ICGx4 or ICGx5, u_pred.u_position_gate
+                           to ICGx3, u_seq.u_counters_gate to ICGx2, u_seq.u_constants_gate to ICGx4)
+   setup WNS at slow   21.6 ps (base 66.9, after the edits -245.0)
+   worst hold at fast  5.8 ps (after the edits -0.5, 34 hold buffers)
+   second round         not needed (setup 21.4 ps, hold 1.6 ps)
+
+An intermediate trial with the gates resized but the hold margin left as
+before ended at +0.5 ps hold at FF, on five scan links into origin flops of
+the records below the resized gates, whose clock the resize had moved; those
+are the ends that the margin now covers.
+
+The full sign-off run on run 8 (``signoff run signoff/swf_eco.toml
+--record``, 886 s) gave ``SIGNOFF PASS``, 31 checks passed, among them
+``rebuilt`` after ``make update-views``. The clock skew of ``clk`` came back
+from 102.9 ps to 55.4 ps (the base's 55.1 ps), and the hold slack at FF from
++1.1 ps to +7.9 ps. ``make eco-checks`` passed on this layout: scan shift
+through all 16 chains, the four-state reset run, the layout targets with
+SLVT at 3.2% (1,942 of 60,708 cells), and the sequencer bench. ``make
+check-views`` passed at SS, TT and FF and ``make check-pin-order`` on the
+committed LEF.
+
+The mutant that survived run 7, ``column_lane == 3'd4`` stuck at 1 in
+``u_seq.g_column[3].lane_here``, survives run 8 too (29 of 30). The sequencer
+bench of commit 5d3bb77 was meant to kill it, and sign-off runs it, but
+sign-off draws its mutants in the flattened top and the sequencer bench
+instantiates the unit from the RTL, so it never sees them. Written into the
+unit by hand, the same change makes the sequencer bench fail with 20 row
+read errors (an extra read of bank column 3), as do a mutant of that line in
+every column, the removal of the replicate mask and the removal of the edge
+column read. ``make eco-check-sequencer`` now runs that bench as the
+project's own check. At the ports the mutant only adds a bank read whose
+data the aligner drops, which the design's bench does not see.
+
 Before and after
 ----------------
 
 Figures of the full sign-off runs: layout 6 (commit 4620d7e) for the base,
-change run 4 (commit 717d98a) and change run 7 (commit a212fdb, recorded in
-``runs/signoff.csv`` at commit 8eebcb9) for the change.
+change run 4 (commit 717d98a), change run 7 (commit a212fdb, recorded at
+commit 8eebcb9) and change run 8 (the stage of commit 4a9dba0, recorded in
+``runs/signoff.csv``) for the change.
 
 .. list-table::
    :header-rows: 1
@@ -441,43 +518,54 @@ change run 4 (commit 717d98a) and change run 7 (commit a212fdb, recorded in
      - Base ``swf``
      - Change run 4
      - Change run 7
+     - Change run 8
    * - Verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF FAIL`` (clocks, goals)
      - ``SIGNOFF FAIL``, only on the two pending rows of the goals, which it met
+     - ``SIGNOFF PASS``
    * - Cells after synthesis (sign-off count)
      - 44,084
      - 45,679
+     - 45,313
      - 45,313
    * - Placed cells, cell area
      - 59,116, 11,346 um2
      - 61,780, 11,743 um2
      - 60,766, 11,608 um2
+     - 60,708, 11,606 um2
    * - Utilization after routing
      - 59.9%
      - 60.9%
+     - 60.6%
      - 60.6%
    * - Setup, SS / TT / FF
      - +38.4 / +173.8 / +240.3 ps
      - +42.3 / +172.8 / +239.5 ps
      - +34.0 / +172.4 / +239.6 ps
+     - +34.4 / +172.8 / +240.3 ps
    * - Hold, SS / TT / FF
      - +23.5 / +16.0 / +8.2 ps
      - +14.2 / +7.6 / +1.5 ps
      - +10.3 / +6.3 / +1.3 ps
+     - +23.5 / +16.0 / +7.9 ps
    * - Clock latency, clock skew, port skew
      - 281, 55.1, 26.9 ps
      - 281, 157.3, 26.3 ps
      - 281, 81.1, 25.5 ps
+     - 281, 55.4, 26.3 ps
    * - Clock slew, worst
      - 31.4 ps
      - 97.1 ps at TT (limit 60)
      - 31.4 ps
+     - 31.5 ps
    * - Wire length
      - 575,620 um
      - 610,691 um
      - 595,348 um
+     - 595,450 um
    * - Router violations, DRC
+     - 0, none
      - 0, none
      - 0, none
      - 0, none
@@ -485,28 +573,36 @@ change run 4 (commit 717d98a) and change run 7 (commit a212fdb, recorded in
      - 1.64% / 1.43%
      - 1.64% / 1.42%
      - 1.64% / 1.42%
+     - 1.64% / 1.42%
    * - Power
      - 119.2 mW
      - 119.7 mW
      - 119.4 mW
+     - 119.3 mW
    * - Cells added, removed, resized, moved
      -
      - 5,668, 3,004, 9, 9
      - 2,370, 720, 0, 0
+     - 2,310, 718, 11, 10
    * - Nets rerouted
      -
      - 12,406
      - 4,898
+     - 4,882
    * - Bench: hit rate, four cameras
      - 320, 543.2 cycles a window
+     - 320, 453.2 cycles a window
      - 320, 453.2 cycles a window
      - 320, 453.2 cycles a window
    * - Coverage, mutants
      - 100% / 98.4%, 30 of 30 and 20 of 20
      - 100% / 99.8%, 30 of 30 and 20 of 20
      - 100% / 99.75%, 29 of 30 and 20 of 20
+     - 100% / 99.75%, 29 of 30 and 20 of 20
 
-Hold at FF is +1.3 ps, on the margin that the stage's hold padding leaves
-(10 ps on global routes). The one surviving mutant of run 7 (``column_lane ==
-3'd4`` stuck at 1 in ``swf_seq``) only adds a bank read that the ports do not
-show. Drop and power rest on typical-only SRAM models and are estimates.
+In run 7 hold at FF was +1.3 ps, on the margin that the stage's hold
+padding leaves (10 ps on global routes); in run 8, with the clock gates
+resized, it is +7.9 ps. The one surviving mutant of runs 7 and 8
+(``column_lane == 3'd4`` stuck at 1 in ``swf_seq``) only adds a bank read
+that the ports do not show; the sequencer bench catches it in the unit (run 8
+above). Drop and power rest on typical-only SRAM models and are estimates.

@@ -19,17 +19,17 @@ swf,wire_length_um,575619
 swf_eco,bench_camera_cycles_per_window,453.23
 swf_eco,bench_cycles_per_window,320
 swf_eco,bench_lookahead_occupancy,6
-swf_eco,cell_area_um2,11607.9
+swf_eco,cell_area_um2,11606.3
 swf_eco,core_area_um2,39579.9
 swf_eco,die_area_um2,41358.9
 swf_eco,die_aspect,1.5
 swf_eco,excepted_endpoints,10512
 swf_eco,exceptions,8
-swf_eco,hold_slack_ns,0.001276
+swf_eco,hold_slack_ns,0.007914
 swf_eco,max_delays_ns,10.909
 swf_eco,period_ns,0.909
-swf_eco,power_mw,119.351
-swf_eco,setup_slack_ns,0.034016
+swf_eco,power_mw,119.344
+swf_eco,setup_slack_ns,0.034425
 swf_eco,synth_cells,45313
 swf_eco,timed_endpoints,84562
-swf_eco,wire_length_um,595348
+swf_eco,wire_length_um,595450
