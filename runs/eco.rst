@@ -428,7 +428,7 @@ kept nets had other wires (2,935 of them had gained or lost a pin), 12,406 in
 all.
 
 Change run 8: repeatable builds, and the clock gates of new leaf buffers
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 A clean-checkout ``make -j2 signoff`` of commit 5d3bb77 gave ``SIGNOFF
 PASS`` on both levels, but its change stage added 2,409 new cells where run 7

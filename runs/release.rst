@@ -1,0 +1,151 @@
+Release 1.0
+===========
+
+Release 1.0 of Achernar-SWF is commit 40d783e. The level handed off is
+``swf_eco``; the base level ``swf`` is released beside it as the database
+that the change starts from.
+
+Clean-checkout build
+--------------------
+
+The commit was cloned into an empty folder, with ``build/`` a link to an empty
+folder, and ``make -j2 signoff`` was run there. It rebuilt the base from its
+RTL, ran the base's own checks and its full sign-off run, and beside them made
+the change on the base's final database, ran the change's own checks, built
+the views and ran the change's full sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Wall time
+     - 33 min 0 s (exit 0)
+   * - Memory in use, peak
+     - 45,022 MB of the machine's 48,330 MB, sampled every 20 s (779 MB
+       before the run); the largest process 13.4 GB
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed, ``rebuilt`` among them; not
+       applicable: antenna, levels
+   * - Own checks, ``swf``
+     - scan shift, four-state reset, layout targets and the floorplan check
+       passed
+   * - Own checks, ``swf_eco``
+     - scan shift through all 16 chains, four-state reset, layout targets
+       and the sequencer bench passed
+   * - Working tree after the build
+     - unmodified (``git status`` empty); the built LEF and Liberty models
+       are byte for byte the committed ones
+   * - Layouts
+     - the base's final DEF is byte for byte that of layout 6, and the
+       change's that of change run 8
+
+Release bars
+------------
+
+In the same checkout, after the build, the two release runs went side by
+side with seven cores each:
+
+.. code-block:: text
+
+   signoff run signoff/swf.toml --release -j 7 --out build/signoff/release_swf
+   signoff run signoff/swf_eco.toml --release -j 7 --out build/signoff/release_eco
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Wall time
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+     - 1,781 s
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed; not applicable: antenna, levels
+     - 1,847 s
+
+The peak memory in use during the two runs was 38,138 MB, and the largest
+process 11.5 GB. At a release only the design's own bench counts for coverage
+and mutants: 100% of lines and 98.4% of branches, 30 of 30 and 20 of 20
+mutants for ``swf``; 100% and 99.75%, 29 of 30 and 20 of 20 for ``swf_eco``,
+whose survivor is ``column_lane == 3'd4`` stuck at 1 in
+``u_seq.g_column[3]`` (``runs/eco.rst``, change run 8). The last lines of the
+change's release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1601 s
+   PASS  mutants      2 of 2 items passed, 1766 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 72 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS swf_eco: 32 passed; not applicable: antenna, levels
+
+Main figures against the README
+-------------------------------
+
+Every figure of the clean build equals the README's table, which gives layout
+6 for the base and change run 8 for the change: both layouts were rebuilt
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``swf``
+     - ``swf_eco``
+   * - Setup, SS / TT / FF
+     - +38.4 / +173.8 / +240.3 ps
+     - +34.4 / +172.8 / +240.3 ps
+   * - Hold, SS / TT / FF
+     - +23.5 / +16.0 / +8.2 ps
+     - +23.5 / +16.0 / +7.9 ps
+   * - Clock skew, port skew, clock slew
+     - 55.1, 26.9, 31.4 ps
+     - 55.4, 26.3, 31.5 ps
+   * - Cells after synthesis (sign-off count)
+     - 44,084
+     - 45,313
+   * - Cell area, utilization after routing
+     - 11,346 um2, 59.9%
+     - 11,606 um2, 60.6%
+   * - Wire length
+     - 575,619 um
+     - 595,450 um
+   * - Router violations, DRC
+     - 0, none
+     - 0, none
+   * - Power, VDD drop
+     - 119.2 mW, 1.64%
+     - 119.3 mW, 1.64%
+   * - Hit rate, four cameras
+     - 320, 543.2 cycles a window
+     - 320, 453.2 cycles a window
+   * - Coverage, mutants
+     - 100% / 98.4%, 30 of 30 and 20 of 20
+     - 100% / 99.75%, 29 of 30 and 20 of 20
+   * - Cells added, moved, resized; nets rerouted
+     - not applicable
+     - 2,310, 10, 11; 4,882
+
+Earlier clean-checkout builds
+-----------------------------
+
+Two clean-checkout builds came before this one, and each found a fault
+(``runs/eco.rst``, change run 8):
+
+- Commit 5d3bb77 gave ``SIGNOFF PASS`` on both levels in 1 h 20 min, but its
+  change stage made a different edit list from run 7's, because the netlist
+  comparison followed the string hash, and ``make views`` wrote the built
+  models over the committed ones, so ``rebuilt`` compared each with itself.
+  Its build folder was lost with the machine; the verdicts are those that the
+  run printed. Its release bars were started and stopped by the end of the
+  session before they finished.
+- Commit 5d28bd4, with both faults fixed, gave ``SIGNOFF PASS`` on ``swf``
+  and failed ``swf_eco`` on ``rebuilt`` (the clock tree path of the SS model,
+  372.9 against 348.9 ps), which led to the clock gate sizing of change run 8.
