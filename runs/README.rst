@@ -179,3 +179,6 @@ CI runs ``make ci`` on every landing and aims at 20 minutes. The CI run on
 the landing of commit 35e7160 passed in 875 s (14 min 35 s). The next one,
 on the landing of commit 86d47a4, added the change's function checks beside
 the base's and its early sign-off run, and passed in 1,075 s (17 min 55 s).
+A run of ``.ci/run`` with an empty ``HOME`` in a clean clone of commit
+ae09f5e, on this machine, passed in 588 s (9 min 48 s); the CI service's own
+time for that landing is not recorded here.
