@@ -459,9 +459,9 @@ index 14231d4..0c73207 100644
  
      // POSITION COUNTERS
 +    // Rows above the picture read padded row 64 and rows below it row H + 63,
-+    // while the way map row follows the unclamped row. A slot of width or
-+    // height 0 puts every lane east of the picture and every row on row 63,
-+    // as the clamp to XL and YL of 7 gives.
++    // while the way map row follows the unclamped row. Width 0 reads tile 7
++    // and height 0 row 63, where the predictor fills tile 8 and row 64, so a
++    // slot of size 0 gives undefined pixels.
 +    wire row_moves = (row >= first_picture_row) & (row < last_picture_row);
      wire counters_clock;
  
