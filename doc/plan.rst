@@ -300,7 +300,9 @@ A window streams 80 rows of 4 beats. Beat ``k`` of row ``y`` holds padded
 pixels ``px + 32k`` to ``px + 32k + 31`` of padded row ``py + y``, pixel
 ``px + 32k + i`` in bits ``[8i+7:8i]``. It covers tile columns
 ``4k`` to ``4k + 4`` of the window (the fifth only when ``px mod 8`` is not 0),
-so five banks of parity ``(py + y)[0]``, all in different bank columns.
+and the beat reads exactly the banks of those tiles, of parity ``(py + y)[0]``
+and all in different bank columns. No other bank is read, because a read
+holds off the refill drain of its bank in that cycle.
 
 - Cycle 1: the sequencer's five bank addresses are registered.
 - Cycle 2: the banks are read.
