@@ -13,9 +13,9 @@ ECO_LIBERTY := $(foreach group,AO OA INVBUF SIMPLE SEQ,$(foreach vt,LVT RVT SLVT
                    $(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(addprefix $(ECO_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeregfile_64x64.lib \
                    fakeregfile_128x64.lib)
-ECO_SCRIPTS := flow/settings.tcl flow/scan.tcl flow/eco.tcl flow/eco_close.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/scan.tcl flow/eco.tcl
 
-.PHONY: eco eco-sources eco-synth eco-route eco-close eco-final eco-equivalence
+.PHONY: eco eco-sources eco-synth eco-route eco-final eco-equivalence
 
 eco: eco-final eco-equivalence
 
@@ -68,19 +68,11 @@ $(ECO_BUILD)/route/inputs.sha: $(ECO_BASE_FINAL)/swf_top.odb $(ECO_BUILD)/route/
         $(ECO_SCRIPTS) $(SDC) FORCE
 	$(content_stamp)
 
-# The second round runs only where the first left setup or hold misses, and then writes the
-# routed database again in place. A failed second round takes the database away, so that the
-# next call runs both again.
 $(ECO_BUILD)/route/swf_top.odb: $(ECO_BUILD)/route/inputs.sha
 	SWF_BUILD_DIR=$(ECO_BUILD) SWF_ECO_BASE=$(ECO_BASE_FINAL)/swf_top.odb \
 	    $(call run_layout,flow/eco.tcl,$(ECO_BUILD)/eco.log)
-	SWF_BUILD_DIR=$(ECO_BUILD) $(call run_layout,flow/eco_close.tcl,$(ECO_BUILD)/eco_close.log) \
-	    || { rm -f $@; exit 1; }
 
 eco-route: $(ECO_BUILD)/route/swf_top.odb
-
-eco-close:
-	SWF_BUILD_DIR=$(ECO_BUILD) $(call run_layout,flow/eco_close.tcl,$(ECO_BUILD)/eco_close.log)
 
 # FINISH
 $(ECO_BUILD)/final/inputs.sha: flow/finish.tcl flow/stream.py FORCE
