@@ -15,11 +15,12 @@ keep = ["outline", "pins", "pin_order"]
 reason = "the late change keeps the base die, core, pin shapes and pin order, as the requirements ask"
 
 # SEQUENCER BENCH
-# The bank columns that a beat reads are not seen at the ports, and the design's bench must not
-# reach inside the design because it also runs on the netlists. A bench of the sequencer alone
-# checks every beat's reads against the row read rules. Sign-off runs it in the coverage and
-# mutant checks, but draws the mutants in the flattened top, which this bench does not
-# instantiate, so it kills none of them there; `make eco-check-sequencer` runs it on the unit.
+# The bank columns that a beat reads show at the ports only where an extra read holds off a drain
+# that a later window waits for, which the design's bench checks below the picture. A bench of
+# the sequencer alone checks every beat's reads against the row read rules. Sign-off runs it in
+# the coverage and mutant checks, but draws the mutants in the flattened top, which this bench
+# does not instantiate, so it kills none of them there; `make eco-check-sequencer` runs it on
+# the unit.
 [[extra_bench]]
 top = "swf_seq_tb"
 files = ["build/eco/src/tb/swf_ref_model.sv", "build/eco/src/tb/unit/swf_seq_tb.sv"]
