@@ -606,3 +606,69 @@ resized, it is +7.9 ps. The one surviving mutant of runs 7 and 8
 (``column_lane == 3'd4`` stuck at 1 in ``swf_seq``) only adds a bank read
 that the ports do not show; the sequencer bench catches it in the unit (run 8
 above). Drop and power rest on typical-only SRAM models and are estimates.
+
+After release 1.0: a port test for the extra bank read
+------------------------------------------------------
+
+The survivor of runs 7 and 8 (``column_lane == 3'd4`` stuck at 1 in
+``u_seq.g_column[3]``) reads bank column 3 in every beat with a fifth tile
+whose first column is 4, 5 or 6, where no lane lies in that column. The data
+is dropped, but the read holds off the refill drain of that bank for the
+cycle. Below the picture every row reads row ``H + 63`` on parity 1, so at
+the south edge such a read stops the parity-1 drain into column 3 for up to
+256 cycles.
+
+The change's ``edges`` run now ends with nine windows at the south edge of a
+640 x 480 picture, 8 pixels apart. Each next window adds one tile column, in
+the bank column that the window ahead reads in two beats of four, and its
+request waits until the window ahead is below the picture. On the design its
+fills are done about 119 cycles before the window ahead ends, and it follows
+with no idle cycle. The eight pairs put that column on every bank column.
+
+The mutant, written into a copy of the patched sequencer and built with the
+sign-off command's options, fails the run:
+
+.. code-block:: text
+
+   BENCH ERROR at cycle 25007: window 48 starts 12 idle cycles after window 47: its odd rows in bank column 3 did not drain beside the reads below the picture
+   edges: 54 windows checked, 1548 reads, 0 beats with a bad response or rlast, 0 stray beats, 25082 cycles
+   BENCH FAIL 1 errors in edges
+
+``signoff run signoff/swf_eco.toml --only design,bench,coverage,mutants,gatesim``
+on the bench of commit b1f7859 and the layout of change run 8:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 134 s
+   PASS  coverage     3 of 3 items passed, 147 s
+   PASS  gatesim      24 of 24 items passed, 514 s
+   PASS  mutants      2 of 2 items passed, 541 s
+         all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+         control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Mutant 25, the former survivor, is caught by ``test=edges,seed=9``. Lines and
+branches stay at 100% and 99.75%, and the figures at 320 and 453.23 cycles a
+window with 6 lookahead records.
+
+The base bench gets no such case. Base rows change parity every four beats,
+so the extra read lowers the drain rate into its column from six cycles in
+eight to four, and never stops it. A window whose misses lie in one column
+gets them 17 lookups apart, below even that rate, so no window starts late.
+A bound on the start cycle would rest on refill buffer and done count
+latencies that the specification does not fix.
+
+Other changes after release 1.0
+-------------------------------
+
+- The second round (``flow/eco_close.tcl``) is removed, with its make rules.
+  It had run in change run 2 only, and it did not know which clock gates the
+  first round resizes since run 8. A miss that the first round leaves now
+  fails sign-off's slack check.
+- The sequencer's comment on slots of size 0 said they follow a clamp to
+  tile 7 and row 63. The predictor holds such a walk on tile 8 and row 64,
+  so the pixels are undefined, as the interface says. The corrected comment
+  keeps its line count. Synthesis of the patched RTL gave a netlist byte for
+  byte that of run 8, and ``make eco`` with the second round removed gave
+  run 8's final DEF byte for byte (the GDS differs only in its date).
+- The bench runs were not shortened. The change's 12 runs take 371,640
+  cycles and 31 s, four at a time on an idle machine.
