@@ -1,12 +1,104 @@
+Releases
+========
+
+The level handed off is ``swf_eco``; the base level ``swf`` is released beside
+it as the database that the change starts from.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 91fec8a. Since 1.0 the change's bench has a port-level
+case for a bank read outside the row read rule, which makes sign-off's mutant
+check of ``swf_eco`` catch 30 of 30; the change stage's second round is
+removed; the sequencer's comment on slots of size 0 is corrected in the
+change's patch; and the specification and README are brought up to date
+(``runs/eco.rst``, After release 1.0). Neither layout moved.
+
+Clean-checkout build, 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The commit was cloned into an empty folder, with ``build/`` a link to an empty
+folder, and ``make -j2 signoff`` was run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Wall time
+     - 43 min 50 s (exit 0)
+   * - Memory in use, peak
+     - 44,571 MB, sampled every 20 s (666 MB before the run); the largest
+       process 12.7 GB
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed, ``rebuilt`` among them; not
+       applicable: antenna, levels
+   * - Mutants, coverage of ``swf_eco``
+     - 30 of 30 and 20 of 20, the former survivor caught by
+       ``test=edges,seed=9``; 100% of lines, 99.75% of branches
+   * - Own checks
+     - scan shift (16 chains on both levels), four-state reset, layout
+       targets and, for the change, the sequencer bench passed
+   * - Working tree after the build
+     - unmodified; the built LEF and Liberty models are byte for byte the
+       committed ones
+   * - Layouts
+     - the base's final DEF is byte for byte that of layout 6, and the
+       change's that of change run 8
+
+Release bars, 1.1
+^^^^^^^^^^^^^^^^^
+
+In the same checkout, after the build, the two release runs went side by
+side with seven cores each, as for 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Wall time
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+     - 2,045 s
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed; not applicable: antenna, levels
+     - 2,127 s
+
+The peak memory in use was 41,946 MB, and the largest process 11.3 GB. At a
+release only the design's own bench counts: 30 of 30 and 20 of 20 mutants on
+both levels, and 100% / 98.4% (``swf``) and 100% / 99.75% (``swf_eco``) of
+lines and branches. The last lines of the change's release run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1855 s
+   PASS  gatesim      24 of 24 items passed, 1858 s
+   PASS  mutants      2 of 2 items passed, 2017 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 97 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS swf_eco: 32 passed; not applicable: antenna, levels
+
+Every other figure equals that of 1.0 below, since both layouts and the
+recorded bench figures (320, 543.21 and 453.23 cycles a window) are unchanged.
+The bench runs were not shortened (README, open items).
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 of Achernar-SWF is commit 40d783e. The level handed off is
 ``swf_eco``; the base level ``swf`` is released beside it as the database
 that the change starts from.
 
-Clean-checkout build
---------------------
+Clean-checkout build, 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The commit was cloned into an empty folder, with ``build/`` a link to an empty
 folder, and ``make -j2 signoff`` was run there. It rebuilt the base from its
@@ -43,8 +135,8 @@ the views and ran the change's full sign-off run.
      - the base's final DEF is byte for byte that of layout 6, and the
        change's that of change run 8
 
-Release bars
-------------
+Release bars, 1.0
+^^^^^^^^^^^^^^^^^
 
 In the same checkout, after the build, the two release runs went side by
 side with seven cores each:
@@ -86,8 +178,8 @@ change's release run:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS swf_eco: 32 passed; not applicable: antenna, levels
 
-Main figures against the README
--------------------------------
+Main figures of 1.0
+^^^^^^^^^^^^^^^^^^^
 
 Every figure of the clean build equals the README's table, which gives layout
 6 for the base and change run 8 for the change: both layouts were rebuilt
@@ -134,7 +226,7 @@ byte for byte.
      - 2,310, 10, 11; 4,882
 
 Earlier clean-checkout builds
------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Two clean-checkout builds came before this one, and each found a fault
 (``runs/eco.rst``, change run 8):
