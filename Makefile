@@ -92,11 +92,12 @@ equivalence: $(BUILD)/place/swf_top.def
 
 # SIMULATION
 # A run passes only when its last line is BENCH PASS, because the bench ends with $$finish either way.
+# +long gives the runs their full round trips and register stalls, which sign-off leaves out to keep its runs short.
 SIM_DIR ?= build/sim
 sim:
 	@mkdir -p $(SIM_DIR)
 	@for test in $(TESTS); do \
-	    $(call simulate,swf_tb,$(RTL) $(SIM_MODELS) $(BENCH),+test=$$test +seed=1) > $(SIM_DIR)/$$test.log 2>&1; \
+	    $(call simulate,swf_tb,$(RTL) $(SIM_MODELS) $(BENCH),+test=$$test +seed=1 +long) > $(SIM_DIR)/$$test.log 2>&1; \
 	    status=$$?; tail -3 $(SIM_DIR)/$$test.log; \
 	    test $$status -eq 0 && test "$$(tail -1 $(SIM_DIR)/$$test.log)" = "BENCH PASS" || exit 1; \
 	done

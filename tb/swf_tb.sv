@@ -176,7 +176,9 @@ module swf_tb;
     bit          win_ready_hold_low;
     int          request_gap_percent;
     int          lite_stall_percent;   // chance that bready or rready is low in a cycle
+    int          write_order;          // AW and W order of reg_write, -1 for a random one
     longint      cycle_limit;
+    bit          long_run;             // +long: the round trips and register pace of make sim
 
     // PARAMETER SETS
     localparam int SET_COUNT = 12;
@@ -681,7 +683,7 @@ module swf_tb;
             end
             wait_swap_done(slot >> 1);
         end
-        lite_write(address, data, strobe, random_below(3), response);
+        lite_write(address, data, strobe, (write_order < 0) ? random_below(3) : write_order, response);
         expected_response = model.write(address, data, strobe);
         if (response !== expected_response) begin
             fail($sformatf("write %h to %h strobe %b: response %b, expected %b", data, address, strobe,
@@ -867,6 +869,26 @@ module swf_tb;
         end
     endtask
 
+    // READS BEHIND A HELD WIN_READY
+    // At the short round trip a held window must still see the full 16 reads
+    // in flight, because the pins and fills behind it are what the case tests.
+    int unsigned held_peak;
+
+    always @(posedge clk) begin
+        if (win_ready_hold_low && reads_outstanding > held_peak) begin
+            held_peak = reads_outstanding;
+        end
+    end
+
+    task automatic check_held_reads(input string phase);
+        $display("%s: %0d reads outstanding at most while win_ready was held low", phase, held_peak);
+        if (held_peak < 16) begin
+            fail($sformatf("bench setup: %s reached only %0d reads outstanding behind a low win_ready", phase,
+                           held_peak));
+        end
+        held_peak = 0;
+    endtask
+
     task automatic wait_quiet();
         wait_windows();
         while (reads_outstanding != 0) begin
@@ -1046,6 +1068,9 @@ module swf_tb;
 
     // TEST: OUT-OF-ORDER, INTERLEAVED AND FAULTY READ DATA
     task automatic test_dram();
+        if (!long_run) begin
+            round_trip = 48;
+        end
         out_of_order = 1'b1;
         interleave = 1'b1;
         arready_gap_percent = 8'd20;
@@ -1077,6 +1102,9 @@ module swf_tb;
         wait_cycles(20);
         if (total_error_beats == 0 || total_stray_beats < 3) begin
             fail("bench setup: no error or stray beats were sent");
+        end
+        if (peak_outstanding < 16) begin
+            fail($sformatf("bench setup: only %0d reads outstanding with faulty data", peak_outstanding));
         end
         check_core_registers();
 
@@ -1170,8 +1198,7 @@ module swf_tb;
         int block_x;
         int block_y;
 
-        // A fill of the last miss must still land after the frame-start sweep.
-        round_trip = 128;
+        round_trip = long_run ? 128 : 48;
         for (int slot = 0; slot < 8; slot++) begin
             configure_slot(slot, slot % 4);
         end
@@ -1195,6 +1222,7 @@ module swf_tb;
         push_request(0, 31, 10);
         wait_reads_settle(2500);
         win_ready_hold_low = 1'b0;
+        check_held_reads("swaps");
         wait_windows();
 
         // missed swap of one slot
@@ -1216,6 +1244,8 @@ module swf_tb;
         wait_windows();
 
         // frame start right behind a window whose last lookup misses
+        // A fill of the last miss must still land after the frame-start sweep.
+        round_trip = 128;
         targets = '{0, 1, 63};
         for (int i = 0; i < 3; i++) begin
             find_last_tile_in_set(6, targets[i], 4 + 12 * i, block_x, block_y);
@@ -1334,6 +1364,13 @@ module swf_tb;
         end
     endtask
 
+    // The sweeps check values, so without +long they write AW and W together and
+    // never stall B or R. The orders and the stalls have their own steps and runs.
+    task automatic sweep_pace(input bit quick);
+        write_order = (quick && !long_run) ? 0 : -1;
+        lite_stall_percent = (quick && !long_run) ? 0 : 25;
+    endtask
+
     task automatic test_registers();
         logic [11:0] unlisted [14];
         logic [11:0] misaligned [8];
@@ -1343,6 +1380,7 @@ module swf_tb;
         logic [11:0] address;
 
         round_trip = 48;
+        sweep_pace(1'b1);
         check_all_registers();
 
         // every slot register, full words and then single bytes
@@ -1371,6 +1409,7 @@ module swf_tb;
         check_all_registers();
 
         // each write channel order, with and without strobes
+        sweep_pace(1'b0);
         for (int order = 0; order < 3; order++) begin
             address = slot_address(order + 2, 4 * random_below(13));
             data = random32();
@@ -1385,6 +1424,7 @@ module swf_tb;
         // every byte lane of every slot register alone
         // Each write inverts the whole word, so a lane that takes data without
         // its strobe shows up in the read that follows.
+        sweep_pace(1'b1);
         for (int slot = 0; slot < 8; slot++) begin
             for (int offset = 0; offset <= 'h30; offset += 4) begin
                 address = slot_address(slot, offset);
@@ -1403,6 +1443,7 @@ module swf_tb;
             reg_write(misaligned[i], 32'hFFFF_FFFF);
         end
         check_all_registers();
+        sweep_pace(1'b0);
 
         // a read and a write of one register in the same cycle
         write_and_read_together(slot_address(1, 0), 32'h1234_5678);
@@ -1458,6 +1499,9 @@ module swf_tb;
         logic [31:0] data;
         logic [1:0]  response;
 
+        if (!long_run) begin
+            round_trip = 48;
+        end
         out_of_order = 1'b1;
         rvalid_gap_percent = 8'd30;
         configure_slot(0, 1);
@@ -1733,6 +1777,9 @@ module swf_tb;
         int first_x;
         int second_x;
 
+        if (!long_run) begin
+            round_trip = 48;
+        end
         configure_slot(0, 0);
         configure_slot(1, 0);
         configure_slot(2, 1);
@@ -1760,6 +1807,7 @@ module swf_tb;
         end
         wait_reads_settle(3000);
         win_ready_hold_low = 1'b0;
+        check_held_reads("protocol pins");
         wait_windows();
 
         // win_ready low for many windows while their misses go on
@@ -1770,6 +1818,7 @@ module swf_tb;
         end
         wait_reads_settle(6000);
         win_ready_hold_low = 1'b0;
+        check_held_reads("protocol misses");
         wait_windows();
 
         // the first tile of a window shares a set with the last of the one before;
@@ -1783,6 +1832,9 @@ module swf_tb;
             push_request(2, first_x, 4 + 8 * i);
             push_request(2, second_x, 4 + 8 * i);
             wait_reads_settle(2000);
+            if (win_ready_hold_low) begin
+                check_held_reads("protocol pair");
+            end
             win_ready_hold_low = 1'b0;
             wait_windows();
         end
@@ -2066,6 +2118,7 @@ module swf_tb;
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
+        long_run = $test$plusargs("long");
         random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state == 0) begin
             random_state = 32'h1;
@@ -2095,6 +2148,7 @@ module swf_tb;
         win_ready_hold_low = 1'b0;
         request_gap_percent = 0;
         lite_stall_percent = 25;
+        write_order = -1;
         arready_gap_percent = 8'd0;
         rvalid_gap_percent = 8'd0;
         out_of_order = 1'b0;
@@ -2139,6 +2193,7 @@ module swf_tb;
         total_error_beats = 0;
         total_stray_beats = 0;
         presented = '0;
+        held_peak = 0;
         clear_cache_lines();
         for (int camera = 0; camera < 4; camera++) begin
             last_frame_start[camera] = -1;
