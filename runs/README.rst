@@ -166,8 +166,8 @@ Records
      - the late change on the closed base: its function checks, the stage's
        runs, what failed on the way, and both levels before and after
    * - ``release.rst``
-     - releases 1.1 and 1.0: the clean-checkout build of both levels and the
-       release bars
+     - releases 1.2, 1.1 and 1.0: the clean-checkout build of both levels,
+       the release bars, and the shorter bench runs of 1.2
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``

@@ -4,6 +4,163 @@ Releases
 The level handed off is ``swf_eco``; the base level ``swf`` is released beside
 it as the database that the change starts from.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit bef2aac. Since 1.1 only the bench has changed: the runs
+that sign-off's checks repeat are shorter, with every case kept, and
+``make sim`` runs the old lengths with ``+long`` (``tb/README.rst``, Round
+trips and Run lengths). The RTL, both layouts and the recorded bench figures
+are unchanged.
+
+Bench length, 1.2
+^^^^^^^^^^^^^^^^^
+
+We cut the cycles where a case did not depend on them. ``dram``,
+``core_reset`` and ``protocol`` moved from the 275-cycle round trip to 48
+cycles, ``swaps`` runs at 48 cycles until its frame starts behind a
+last-lookup miss, which keep 128, and the value sweeps of ``registers`` write
+without handshake stalls. At 48 cycles a fill is bound by the read data beats,
+so the design still keeps 16 reads in flight; the runs whose cases rely on
+many reads in flight now fail when they do not see them. ``workload`` and
+``cameras`` give the recorded figures and the power activity, and stay as
+they were.
+
+The cycles are those of the twelve sign-off runs. The seconds come from the
+clean-checkout runs of ``make -j2 signoff`` for 1.1 and for 1.2, on the same
+idle machine. ``rtl_simulation_s`` is sign-off's sum of the runs' processor
+times, and the other rows are the checks' own times, which overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``swf`` 1.1
+     - ``swf`` 1.2
+     - ``swf_eco`` 1.1
+     - ``swf_eco`` 1.2
+   * - Bench cycles
+     - 382,754
+     - 344,588
+     - 371,640
+     - 333,168
+   * - ``rtl_simulation_s``
+     - 39.3
+     - 30.0
+     - 40.5
+     - 30.8
+   * - Bench check, s
+     - 209
+     - 168
+     - 550
+     - 387
+   * - Coverage check, s
+     - 222
+     - 186
+     - 709
+     - 441
+   * - Mutant check, s
+     - 1,867
+     - 1,402
+     - 1,978
+     - 1,485
+   * - Gate-level check, s
+     - 1,810
+     - 1,297
+     - 1,887
+     - 1,415
+
+The change's bench check in 1.1 noted that the runs took 40 s in all, above
+the 40 s at which gate-level simulation and the mutant check slow down. In 1.2
+neither level has the note. Coverage stays at 100% / 98.4% (``swf``) and
+100% / 99.75% (``swf_eco``), and the mutant check catches 30 of 30 and 20 of
+20 on both levels.
+
+In this run the mutant check recorded four catches as hangs, where in 1.1 a
+run failed on them first: mutant 6 of ``swf`` in ``workload``, and mutants 16,
+21 and 93 of ``swf_eco`` in ``dram``. Sign-off counts a hang as caught. We did
+not find out whether the bench's watchdog or sign-off's own time limit ended
+those runs.
+
+The runs are only about 10% shorter. ``cameras`` (107,530 and 90,342 cycles)
+and ``workload`` stay as they are, the pin-number wrap of ``protocol`` needs
+66 hit windows of 320 cycles, and the other runs are bound by the windows of
+their cases.
+
+Clean-checkout build, 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The commit was cloned into an empty folder, with ``build/`` a link to an empty
+folder, and ``make -j2 signoff`` was run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Wall time
+     - 38 min 23 s (exit 0), against 43 min 50 s for 1.1
+   * - Memory in use, peak
+     - 41,769 MB, sampled every 20 s (687 MB before the run); the largest
+       process 12.7 GB
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed, ``rebuilt`` among them; not
+       applicable: antenna, levels
+   * - Own checks
+     - scan shift (16 chains on both levels), four-state reset, layout
+       targets and, for the change, the sequencer bench passed
+   * - Working tree after the build
+     - unmodified; the built LEF and Liberty models are byte for byte the
+       committed ones
+   * - Layouts
+     - the base's final DEF is byte for byte that of layout 6, and the
+       change's that of change run 8
+
+Release bars, 1.2
+^^^^^^^^^^^^^^^^^
+
+In the same checkout, after the build, the two release runs went side by
+side with seven cores each, as for 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Wall time
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+     - 2,053 s
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed; not applicable: antenna, levels
+     - 2,144 s
+
+The peak memory in use was 43,441 MB, and the largest process 10.2 GB. At a
+release only the design's own bench counts: 30 of 30 and 20 of 20 mutants on
+both levels, and 100% / 98.4% (``swf``) and 100% / 99.75% (``swf_eco``) of
+lines and branches. The release runs took as long as in 1.1 (2,045 and
+2,127 s), because with both runs side by side their length is set by the
+change's mutant check and the DRC decks, not by the bench. The last lines of
+the change's release run:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1661 s
+   PASS  drc          3 of 3 items passed, 1895 s
+   PASS  mutants      2 of 2 items passed, 2050 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 82 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS swf_eco: 32 passed; not applicable: antenna, levels
+
+Every other figure equals that of 1.0 below.
+
+
 Release 1.1
 -----------
 
