@@ -1,0 +1,94 @@
+{
+  "top": "swf_top",
+  "files": [
+    "build/metal/src/rtl/swf_top.v",
+    "build/metal/src/rtl/swf_regs.v",
+    "build/metal/src/rtl/swf_hset.v",
+    "build/metal/src/rtl/swf_xform.v",
+    "build/metal/src/rtl/swf_pred.v",
+    "build/metal/src/rtl/swf_look.v",
+    "build/metal/src/rtl/swf_refill.v",
+    "build/metal/src/rtl/swf_seq.v",
+    "build/metal/src/rtl/swf_banks.v",
+    "build/metal/src/rtl/swf_align.v",
+    "build/metal/src/rtl/swf_sram_256x64.v",
+    "build/metal/src/rtl/swf_rf_64x64.v",
+    "build/metal/src/rtl/swf_rf_128x64.v",
+    "build/metal/src/rtl/swf_clock_gate.v",
+    "build/metal/src/rtl/swf_sync.v",
+    "build/metal/src/rtl/swf_reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "swf_tb",
+    "files": [
+      "build/metal/src/tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/swf_eco_homographies.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=cameras +seed=2",
+      "+test=dram +seed=3",
+      "+test=stalls +seed=4",
+      "+test=swaps +seed=5",
+      "+test=registers +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=lite_reset,unset_slots +seed=8,13",
+      "+test=edges +seed=9",
+      "+test=protocol +seed=10",
+      "+test=random +seed=11",
+      "+test=capacity +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/swf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_window",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

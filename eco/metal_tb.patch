@@ -1,0 +1,593 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index db5bb96..6b02572 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
+ against a reference model written from the specification (Achernar-SWF
+ specification) and the interface description (Achernar-SWF interface). It
+ builds with ``verilator --binary --timing`` and runs in the simulator as well.
+-This is the bench of the unpadded level (``swf_eco``): every reference picture
+-is stored without padding, every run reads pictures that way, and ``ID`` reads
+-``0x53570101``.
++This is the bench of the metal-only revision (``swf_metal``) of the unpadded
++level: every reference picture is stored without padding, every run reads
++pictures that way, a slot never swapped in after ``rst_n`` shows the tile at
++address 0, and ``ID`` reads ``0x53570102``.
+ 
+ Structure
+ ---------
+@@ -53,6 +54,11 @@ Every slot that the bench writes puts its picture on a list that the memory
+ keeps for the whole run, because windows accepted before a swap still read the
+ old picture. A read that is not wholly inside the tiles of one tile row of a
+ listed picture is answered with SLVERR on every beat and fails the run.
++A slot never swapped in after ``rst_n`` has size 0 and base 0, so the formula
++above puts every pixel of its window at byte 0 of address 0. When a window of
++such a slot is taken, its slot goes on the list as a picture of the one tile
++at its base, and the memory answers that read with the response the run sets
++(see Slots of size 0 below).
+ 
+ The first beat of a read comes a set round trip after its address handshake,
+ 275 cycles (250 ns) unless the run sets a shorter one (see Round trips
+@@ -99,7 +105,12 @@ from a random start state.
+ Runs
+ ----
+ 
+-Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
++Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. A run
++can also chain tests with a seed each, as in
++``+test=lite_reset,unset_slots +seed=8,13``, and every test after the first
++then starts from a core reset and the default settings. Sign-off takes twelve
++runs at most, so the design description runs ``unset_slots`` this way, behind
++``lite_reset``.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -213,6 +224,15 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
+        new picture base. A second group of two other cameras that has to evict
+        every line and then repeats with no read.
+      - Victim choice, Pins and retire, Tag pipeline, Frame start
++   * - ``+test=unset_slots +seed=13``
++     - Windows of slots never swapped in after ``rst_n``, three alone from a
++       cleared cache and five between windows of swapped slots of the same
++       camera and of another camera. Every pixel must be byte 0 of the tile
++       at address 0 as the memory returned it, with OKAY, then after a core
++       reset with SLVERR and after another with DECERR. ``ID`` is read while
++       the first window streams and in the first cycle after ``lite_rst_n``
++       ends.
++     - Unpadded pictures, Registers, Resets
+ 
+ Figures
+ -------
+@@ -399,6 +419,11 @@ run alone took 528.1 cycles a window.
+ The sign-off bench check built the bench in about two minutes on an otherwise
+ idle machine, beside the same check of the base.
+ 
++The ``unset_slots`` run is not in the table. On its own it takes 15 windows,
++393 reads and 8,556 cycles, with or without ``+long``. The sign-off run that
++chains it behind ``lite_reset`` takes 33 windows, 1,854 reads and 24,350
++cycles.
++
+ Edge tile in lane 4
+ -------------------
+ 
+@@ -537,6 +562,30 @@ first group again until the way is filled. The ways that still hold a line
+ are taken first, highest first, which needs one such reset where the order 0
+ to 7 needed three.
+ 
++Slots of size 0
++---------------
++
++A slot that has not been swapped in since ``rst_n`` holds 0 in every active
++register. Its windows all lie at ``px = 0`` and ``py = 24``, every lookup
++clamps to tile (8, 8), and the block reads the 64 bytes at address 0 in one
++read of 4 beats and shows byte 0 of them in every pixel. The line carries the
++tag of tile (8, 8) of the slot's reference index, so a frame start of the
++camera clears it and the next window reads it again. The other runs ask no
++window of such a slot.
++
++The memory's hash maps address 0 to 0, which a bank never written also reads
++in a two-state simulator, so the memory returns 0xA5 for that byte instead. An
++error response to the read carries the inverted bytes, so that the windows
++show the tile as returned and not as stored. The ``unset_slots`` run changes
++the response only after a core reset, because a line filled earlier keeps its
++bytes, and fails as a bench setup error unless each error response was given
++to some read.
++
++The read of ``ID`` after ``lite_rst_n`` is presented after the second
++``lite_clk`` edge that sees the port high, while ``s_axil_arready`` is still
++low, and the run checks this against its copy of the synchronizer. The
++``lite_reset`` run presents its first read, of ``COMMIT``, one cycle later.
++
+ Readings of the interface
+ -------------------------
+ 
+@@ -549,10 +598,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
+   after the last swap of its camera has been seen;
+ - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
+   changed them;
+-- no window is asked of a slot whose active copy holds no picture (after a
+-  core reset, or after a missed swap of a slot never committed). The
+-  interface says only that such a window reads the tile at ``BASE``, and
+-  gives no pixel values for it;
+ - a stray beat is sent with ``arready`` low in that cycle, so that no read
+   can start on its ID at the same edge.
+ 
+diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
+index 96895e8..2e18ec9 100644
+--- a/tb/swf_dram_model.sv
++++ b/tb/swf_dram_model.sv
+@@ -14,6 +14,7 @@ module swf_dram_model (
+     input  wire [9:0]    rlast_error_per_mille,
+     input  wire [9:0]    stray_per_mille,
+     input  wire          stray_request,       // send one stray beat as soon as the channel is free
++    input  wire [1:0]    base_tile_response,  // rresp of every beat of a read by a slot of size 0
+     input  wire [31:0]   seed,
+ 
+     // READ ADDRESS
+@@ -40,6 +41,7 @@ module swf_dram_model (
+     output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
+     output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
+     output int unsigned  reordered_reads,      // reads started ahead of an older one
++    output int unsigned  base_tile_reads,      // reads by a slot of size 0
+     output int unsigned  arready_gaps,
+     output int unsigned  rvalid_gaps,
+     output int unsigned  protocol_errors
+@@ -55,6 +57,7 @@ module swf_dram_model (
+     longint       first_cycle [16];
+     longint       issue_order [16];
+     logic         outside [16];                // read not inside a stored picture, answered with SLVERR
++    logic         base_tile [16];              // read by a slot of size 0
+     longint       cycle;
+     longint       issued;
+     int           current;                     // read being returned when beats do not interleave
+@@ -149,6 +152,7 @@ module swf_dram_model (
+         logic next_arready;
+         logic stray_now;
+         logic read_outside;
++        logic read_base_tile;
+ 
+         if (cycle == 0) begin
+             random_state = (seed == 0) ? 32'h1 : seed;
+@@ -191,7 +195,8 @@ module swf_dram_model (
+                 if ({1'b0, araddr[11:0]} + 13'(16 * (int'(arlen) + 1)) > 13'h1000) begin
+                     protocol_error($sformatf("read at %h of %0d beats crosses 4 KB", araddr, arlen + 1));
+                 end
+-                read_outside = !inside_stored_picture(araddr, 16 * (int'(arlen) + 1));
++                read_base_tile = base_tile_read(araddr, 16 * (int'(arlen) + 1));
++                read_outside = !read_base_tile && !inside_stored_picture(araddr, 16 * (int'(arlen) + 1));
+                 if (read_outside) begin
+                     protocol_error($sformatf("read at %h of %0d beats on ID %0d lies outside every stored picture",
+                                              araddr, arlen + 1, arid));
+@@ -204,11 +209,15 @@ module swf_dram_model (
+                     beats[arid] = int'(arlen) + 1;
+                     sent[arid] = 0;
+                     outside[arid] = read_outside;
++                    base_tile[arid] = read_base_tile;
+                     first_cycle[arid] = cycle + longint'(round_trip) - 1;
+                     issue_order[arid] = issued;
+                     issued++;
+                     outstanding++;
+                     reads_total <= reads_total + 1;
++                    if (read_base_tile) begin
++                        base_tile_reads <= base_tile_reads + 1;
++                    end
+                     if (outstanding > 16) begin
+                         protocol_error("more than 16 reads outstanding");
+                     end
+@@ -296,6 +305,10 @@ module swf_dram_model (
+                         if (outside[choice]) begin
+                             rresp <= RESP_SLVERR;
+                             error_on_channel = 1'b1;
++                        end else if (base_tile[choice]) begin
++                            rdata <= base_tile_beat(address[choice] + 40'(16 * beat), base_tile_response);
++                            rresp <= base_tile_response;
++                            error_on_channel = base_tile_response != RESP_OKAY;
+                         end else if (chance_per_mille(int'(error_per_mille))) begin
+                             rresp <= (next_random() % 2 == 0) ? 2'b10 : 2'b11;
+                             error_on_channel = 1'b1;
+@@ -322,6 +335,7 @@ module swf_dram_model (
+         error_beats = 0;
+         stray_beats = 0;
+         reordered_reads = 0;
++        base_tile_reads = 0;
+         arready_gaps = 0;
+         rvalid_gaps = 0;
+         protocol_errors = 0;
+@@ -342,6 +356,7 @@ module swf_dram_model (
+             first_cycle[i] = 0;
+             issue_order[i] = 0;
+             outside[i] = 1'b0;
++            base_tile[i] = 1'b0;
+         end
+     end
+ 
+diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
+index 29bafa3..fddc6fb 100644
+--- a/tb/swf_ref_model.sv
++++ b/tb/swf_ref_model.sv
+@@ -30,6 +30,7 @@ package swf_ref_model;
+         logic [19:0]        pitch;
+         logic [11:0]        width;
+         logic [11:0]        height;
++        logic [1:0]         base_response;  // answer to the read of a slot of size 0
+     } window_t;
+ 
+     // Reference picture as firmware stores it, without padding.
+@@ -52,7 +53,7 @@ package swf_ref_model;
+     localparam logic [11:0] ADDR_ERROR_COUNT  = 12'h010;
+     localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h014;
+     localparam logic [11:0] ADDR_LOOK_PEAK    = 12'h018;
+-    localparam logic [31:0] ID_VALUE          = 32'h5357_0101;
++    localparam logic [31:0] ID_VALUE          = 32'h5357_0102;
+ 
+     localparam logic [1:0] RESP_OKAY   = 2'b00;
+     localparam logic [1:0] RESP_SLVERR = 2'b10;
+@@ -63,8 +64,14 @@ package swf_ref_model;
+ 
+     // CONTENT-ADDRESSED MEMORY
+ 
++    // The hash maps address 0 to 0, which a bank never written also reads in a
++    // two-state simulator, so that byte gets a value of its own. Only a slot of
++    // size 0 reads it.
+     function automatic logic [7:0] memory_byte(logic [39:0] address);
+         logic [63:0] mixed;
++        if (address == 40'h0) begin
++            return 8'hA5;
++        end
+         mixed = {24'b0, address} * 64'h9E37_79B9_7F4A_7C15;
+         mixed = mixed ^ (mixed >> 29);
+         mixed = mixed * 64'hBF58_476D_1CE4_E5B9;
+@@ -79,6 +86,12 @@ package swf_ref_model;
+         return beat;
+     endfunction
+ 
++    // An error answer to the read of a slot of size 0 carries the inverted
++    // bytes, so that its windows show the tile as returned and not as stored.
++    function automatic logic [127:0] base_tile_beat(logic [39:0] address, logic [1:0] response);
++        return (response == RESP_OKAY) ? memory_beat(address) : ~memory_beat(address);
++    endfunction
++
+     // STORED PICTURES
+     // Every picture that firmware has placed in memory during the run. Older
+     // pictures stay, because windows accepted before a swap still read them.
+@@ -117,6 +130,18 @@ package swf_ref_model;
+         return 1'b0;
+     endfunction
+ 
++    // A slot of size 0 (never swapped in after rst_n) reads only the tile at
++    // its base.
++    function automatic bit base_tile_read(logic [39:0] address, int bytes);
++        foreach (stored_pictures[i]) begin
++            if (stored_pictures[i].width == 0 && stored_pictures[i].height == 0
++                && address == stored_pictures[i].base && bytes == 64) begin
++                return 1'b1;
++            end
++        end
++        return 1'b0;
++    endfunction
++
+     // HOMOGRAPHY
+ 
+     function automatic logic signed [15:0] round_saturate(longint numerator, longint denominator);
+@@ -198,6 +223,7 @@ package swf_ref_model;
+         window.pitch = {slot.pitch, 6'b0};
+         window.width = {slot.width, 3'b0};
+         window.height = {slot.height, 3'b0};
++        window.base_response = RESP_OKAY;
+         return window;
+     endfunction
+ 
+@@ -255,12 +281,15 @@ package swf_ref_model;
+         longint offset;
+         longint tx;
+         longint ty;
+-        if (window.pitch == 0 || address < window.base) begin
++        if (address < window.base) begin
+             return 1'b0;
+         end
+         offset = longint'(address - window.base);
+-        ty = offset / longint'(window.pitch) + 8;
+-        offset = offset % longint'(window.pitch);
++        ty = 8;
++        if (window.pitch != 0) begin
++            ty = offset / longint'(window.pitch) + 8;
++            offset = offset % longint'(window.pitch);
++        end
+         tx = offset / 64 + 8;
+         return offset % 64 == 0
+             && tx >= clamp_tile_x(window, first_tile_x(window)) && tx <= clamp_tile_x(window, last_tile_x(window))
+@@ -301,14 +330,21 @@ package swf_ref_model;
+         return window.base + 40'(ty - 8) * 40'(window.pitch) + 40'(64 * (tx - 8));
+     endfunction
+ 
++    // In a picture of size 0 every pixel clamps to byte 0 of the tile at BASE,
++    // which shows as the memory returned it.
+     function automatic logic [255:0] window_beat(window_t window, int beat);
+         logic [255:0] data;
+         int row;
+         int column;
++        bit inverted;
+         row = int'(window.py) + beat / 4;
+         column = int'(window.px) + 32 * (beat % 4);
++        inverted = window.width == 0 && window.height == 0 && window.base_response != RESP_OKAY;
+         for (int i = 0; i < 32; i++) begin
+             data[8*i +: 8] = memory_byte(pixel_address(window, column + i, row));
++            if (inverted) begin
++                data[8*i +: 8] = ~data[8*i +: 8];
++            end
+         end
+         return data;
+     endfunction
+diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
+index a1dea88..980b59a 100644
+--- a/tb/swf_tb.sv
++++ b/tb/swf_tb.sv
+@@ -121,6 +121,7 @@ module swf_tb;
+     logic [9:0]  rlast_error_per_mille;
+     logic [9:0]  stray_per_mille;
+     logic        stray_request;
++    logic [1:0]  base_tile_response;
+     logic [31:0] dram_seed;
+     int unsigned reads_total;
+     int unsigned reads_outstanding;
+@@ -128,6 +129,7 @@ module swf_tb;
+     int unsigned error_beats;
+     int unsigned stray_beats;
+     int unsigned reordered_reads;
++    int unsigned base_tile_reads;
+     int unsigned arready_gaps;
+     int unsigned rvalid_gaps;
+     int unsigned dram_protocol_errors;
+@@ -144,6 +146,7 @@ module swf_tb;
+         .rlast_error_per_mille (rlast_error_per_mille),
+         .stray_per_mille       (stray_per_mille),
+         .stray_request         (stray_request),
++        .base_tile_response    (base_tile_response),
+         .seed                  (dram_seed),
+         .arvalid               (m_axi_arvalid),
+         .arready               (m_axi_arready),
+@@ -164,6 +167,7 @@ module swf_tb;
+         .error_beats           (error_beats),
+         .stray_beats           (stray_beats),
+         .reordered_reads       (reordered_reads),
++        .base_tile_reads       (base_tile_reads),
+         .arready_gaps          (arready_gaps),
+         .rvalid_gaps           (rvalid_gaps),
+         .protocol_errors       (dram_protocol_errors)
+@@ -384,6 +388,10 @@ module swf_tb;
+         logic [31:0] reserved;
+         if (req_valid && req_ready && core_armed && core_live) begin
+             window = model.accept(presented);
++            if (window.width == 0 && window.height == 0) begin
++                window.base_response = base_tile_response;
++                store_picture(model.active[presented.ref_index]);
++            end
+             place_lines(window, presented.frame_start);
+             expected.push_back(window);
+             requests_accepted++;
+@@ -2372,19 +2380,164 @@ module swf_tb;
+         check_core_registers();
+     endtask
+ 
++    // TEST: SLOTS NEVER SWAPPED IN
++    // After rst_n every active copy is 0, so each pixel of such a slot's
++    // window is byte 0 of the tile at address 0. The memory's answer to that
++    // read changes only after a core reset, because a line filled before it
++    // would keep the old bytes.
++    task automatic test_unset_slots();
++        logic [1:0]  error_response [2];
++        int unsigned reads;
++        int          started;
++        int          checked;
++
++        round_trip = 48;
++
++        // alone, from a cleared cache
++        started = windows_started;
++        checked = windows_checked;
++        push_request(5, 10, 10, 1'b1);
++        push_request(5, 11, 10);
++        push_request(4, 12, 10);
++        while (windows_started == started) begin
++            @(posedge clk);
++        end
++        reg_check(ADDR_ID);
++        if (windows_checked != checked) begin
++            fail("bench setup: ID read did not end while the first window streamed");
++        end
++
++        // ID in the first cycle after lite_rst_n ends
++        lite_reset_pulse(6);
++        repeat (2) @(posedge lite_clk);
++        @(negedge clk);
++        if (lite_sync2 !== 1'b1 || lite_sync3 !== 1'b0) begin
++            fail("bench setup: ID read not in the first cycle after the AXI4-Lite reset");
++        end
++        reg_check(ADDR_ID);
++        wait_quiet();
++        check_core_registers();
++
++        // between windows of swapped slots of the same camera and of another
++        configure_slot(0, 1);
++        configure_slot(2, 2);
++        commit(8'h05);
++        push_request(0, 40, 20, 1'b1);
++        push_request(1, 40, 20);
++        push_request(0, 41, 20);
++        push_request(2, 60, 30, 1'b1);
++        push_request(1, 42, 20);
++        push_request(2, 61, 30);
++        push_request(7, 61, 30);
++        push_request(2, 62, 30);
++        wait_quiet();
++        check_core_registers();
++
++        // the tile at address 0 answered with SLVERR, then DECERR
++        error_response = '{RESP_SLVERR, 2'b11};
++        for (int i = 0; i < 2; i++) begin
++            core_reset_pulse(8);
++            base_tile_response = error_response[i];
++            reads = base_tile_reads;
++            if (i == 0) begin
++                commit(8'h01);
++                push_request(0, 50, 20, 1'b1);
++                push_request(1, 50, 20);
++                push_request(0, 51, 20);
++            end else begin
++                push_request(3, 0, 0, 1'b1);
++            end
++            wait_quiet();
++            check_core_registers();
++            if (base_tile_reads == reads) begin
++                fail($sformatf("bench setup: no read of address 0 answered with response %b", error_response[i]));
++            end
++        end
++        $display("unset_slots: %0d reads of the tile at address 0", base_tile_reads);
++    endtask
++
+     // RUN
++    // Sign-off takes twelve runs at most, so one run can chain tests, each with
++    // its own seed (+test=lite_reset,unset_slots +seed=8,13). A later test
++    // starts from a core reset and the default settings.
++    string seed_list;
++
++    function automatic string list_item(input string list, input int index);
++        int start;
++        int count;
++        start = 0;
++        count = 0;
++        for (int i = 0; i <= list.len(); i++) begin
++            if (i == list.len() || list.getc(i) == 8'h2C) begin
++                if (count == index) begin
++                    return list.substr(start, i - 1);
++                end
++                count++;
++                start = i + 1;
++            end
++        end
++        return "";
++    endfunction
++
++    function automatic int list_number(input string list, input int index, input int fallback);
++        string item;
++        item = list_item(list, index);
++        return (item == "") ? fallback : item.atoi();
++    endfunction
++
++    function automatic void seed_random(input int value);
++        random_state = 32'h2545_F491 ^ (32'(value) * 32'h9E37_79B9);
++        if (random_state == 0) begin
++            random_state = 32'h1;
++        end
++    endfunction
++
++    task automatic default_settings();
++        win_ready_percent = 100;
++        win_ready_hold_low = 1'b0;
++        request_gap_percent = 0;
++        lite_stall_percent = 25;
++        write_order = -1;
++        arready_gap_percent = 8'd0;
++        rvalid_gap_percent = 8'd0;
++        out_of_order = 1'b0;
++        interleave = 1'b0;
++        error_per_mille = 10'd0;
++        rlast_error_per_mille = 10'd0;
++        stray_per_mille = 10'd0;
++        stray_request = 1'b0;
++        base_tile_response = RESP_OKAY;
++        round_trip = 275;
++    endtask
++
++    task automatic run_test(input string name);
++        case (name)
++            "workload":    test_workload();
++            "cameras":     test_cameras();
++            "dram":        test_dram();
++            "stalls":      test_stalls();
++            "swaps":       test_swaps();
++            "registers":   test_registers();
++            "core_reset":  test_core_reset();
++            "lite_reset":  test_lite_reset();
++            "edges":       test_edges();
++            "protocol":    test_protocol();
++            "random":      test_random();
++            "capacity":    test_capacity();
++            "unset_slots": test_unset_slots();
++            default:       fail($sformatf("unknown test %s", name));
++        endcase
++        wait_quiet();
++    endtask
++
+     initial begin
+         if (!$value$plusargs("test=%s", test_name)) begin
+             test_name = "workload";
+         end
+-        if (!$value$plusargs("seed=%d", seed)) begin
+-            seed = 1;
+-        end
++        void'($value$plusargs("seed=%s", seed_list));
++        seed = list_number(seed_list, 0, 1);
+         long_run = $test$plusargs("long");
+-        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+-        if (random_state == 0) begin
+-            random_state = 32'h1;
+-        end
++        seed_random(seed);
+ 
+         errors = 0;
+         cycle = 0;
+@@ -2406,21 +2559,8 @@ module swf_tb;
+         scan_en = 1'b0;
+         scan_mode = 1'b0;
+         scan_in = '0;
+-        win_ready_percent = 100;
+-        win_ready_hold_low = 1'b0;
+-        request_gap_percent = 0;
+-        lite_stall_percent = 25;
+-        write_order = -1;
+-        arready_gap_percent = 8'd0;
+-        rvalid_gap_percent = 8'd0;
+-        out_of_order = 1'b0;
+-        interleave = 1'b0;
+-        error_per_mille = 10'd0;
+-        rlast_error_per_mille = 10'd0;
+-        stray_per_mille = 10'd0;
+-        stray_request = 1'b0;
++        default_settings();
+         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
+-        round_trip = 275;
+         core_sync1 = 1'b1;
+         core_sync2 = 1'b1;
+         core_sync3 = 1'b1;
+@@ -2478,22 +2618,14 @@ module swf_tb;
+         lite_rst_n = 1'b1;
+         repeat (4) @(posedge lite_clk);
+ 
+-        case (test_name)
+-            "workload":    test_workload();
+-            "cameras":     test_cameras();
+-            "dram":        test_dram();
+-            "stalls":      test_stalls();
+-            "swaps":       test_swaps();
+-            "registers":   test_registers();
+-            "core_reset":  test_core_reset();
+-            "lite_reset":  test_lite_reset();
+-            "edges":       test_edges();
+-            "protocol":    test_protocol();
+-            "random":      test_random();
+-            "capacity":    test_capacity();
+-            default:       fail($sformatf("unknown test %s", test_name));
+-        endcase
+-        wait_quiet();
++        run_test(list_item(test_name, 0));
++        for (int index = 1; list_item(test_name, index) != ""; index++) begin
++            core_reset_pulse(8);
++            default_settings();
++            seed = list_number(seed_list, index, seed);
++            seed_random(seed);
++            run_test(list_item(test_name, index));
++        end
+         finish_run();
+     end
+ 
