@@ -21,7 +21,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan place cts route final picture check-floorplan early equivalence sim model \
-        ci signoff signoff-base signoff-eco clean FORCE
+        ci signoff signoff-base signoff-eco signoff-metal clean FORCE
 
 all: place
 
@@ -107,19 +107,21 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# The two levels' function checks run side by side to keep CI near 20 minutes.
-ci: eco-sources
+# The three levels' function checks run side by side to keep CI near 20 minutes.
+ci: metal-sources
 	signoff run signoff/swf.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci & \
 	base=$$!; \
-	signoff run signoff/swf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco; \
-	change=$$?; wait $$base && test $$change -eq 0
-	$(MAKE) place check-floorplan early equivalence eco-early
+	signoff run signoff/swf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco & \
+	change=$$!; \
+	signoff run signoff/swf_metal.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_metal; \
+	metal=$$?; wait $$base && wait $$change && test $$metal -eq 0
+	$(MAKE) place check-floorplan early equivalence eco-early metal-early
 
 # SIGN-OFF
 # The change starts from the base's final database, and the two levels are then signed off
 # independently, so `make -j2 signoff` runs them side by side. The change's part also builds
 # the hand-off views.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-metal
 
 signoff-base: final
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/picture.tcl
@@ -133,6 +135,14 @@ signoff-eco: final
 	$(MAKE) views
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final SWF_BUILD_DIR=build/eco openroad -no_splash -exit flow/picture.tcl
 	signoff run signoff/swf_eco.toml --out build/signoff/eco_full
+
+signoff-metal: final
+	$(MAKE) eco-final
+	$(MAKE) metal
+	$(MAKE) metal-checks
+	$(MAKE) metal-views
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final SWF_BUILD_DIR=build/metal openroad -no_splash -exit flow/picture.tcl
+	signoff run signoff/swf_metal.toml --out build/signoff/metal_full
 
 # LATE CHANGE
 include flow/eco.mk
@@ -170,8 +180,47 @@ eco-check-sequencer: eco-sources
 	    status=$$?; grep -v warning $(SEQUENCER_LOG) | tail -3; \
 	    test $$status -eq 0 && test "$$(tail -1 $(SEQUENCER_LOG))" = "BENCH PASS"
 
+# METAL-ONLY REVISION
+include flow/metal.mk
+
+metal-early: $(METAL_BUILD)/synth/swf_top.v
+	signoff run signoff/swf_metal.toml --early $(METAL_BUILD)/synth/swf_top.v --out build/signoff/metal_early
+
+# The project's own checks on the revised layout and RTL.
+METAL_CHECK_VARIABLES = SCAN_NETLIST=$(METAL_BUILD)/final/swf_top.v TARGETS_DEF=$(METAL_BUILD)/final/swf_top.def \
+                        CHECKS_DIR=build/checks_metal RTL="$(METAL_RTL)"
+
+.PHONY: metal-early metal-checks metal-check-scan-shift metal-check-four-state metal-check-targets \
+        metal-check-sequencer
+
+metal-checks: metal-check-scan-shift metal-check-four-state metal-check-targets metal-check-sequencer
+
+metal-check-scan-shift metal-check-targets:
+	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_CHECK_VARIABLES)
+
+metal-check-four-state: metal-sources
+	$(MAKE) check-four-state $(METAL_CHECK_VARIABLES)
+
+METAL_SEQUENCER_LOG := build/checks_metal/sequencer/simulation.log
+metal-check-sequencer: metal-sources
+	@mkdir -p $(dir $(METAL_SEQUENCER_LOG))
+	@$(call simulate,swf_seq_tb,$(METAL_BUILD)/src/rtl/swf_seq.v $(METAL_BUILD)/src/rtl/swf_clock_gate.v \
+	    tb/models/ICGx1_ASAP7_75t_L.v $(METAL_BUILD)/src/tb/swf_ref_model.sv \
+	    $(METAL_BUILD)/src/tb/unit/swf_seq_tb.sv,+seed=1) > $(METAL_SEQUENCER_LOG) 2>&1; \
+	    status=$$?; grep -v warning $(METAL_SEQUENCER_LOG) | tail -3; \
+	    test $$status -eq 0 && test "$$(tail -1 $(METAL_SEQUENCER_LOG))" = "BENCH PASS"
+
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# The metal-only revision is the level handed off. Its views are committed in views/metal/.
+METAL_VIEWS_VARIABLES = VIEWS_LEVEL=$(METAL_BUILD) VIEWS_DIR=build/views_metal VIEWS_COMMITTED=views/metal
+
+.PHONY: metal-views metal-update-views metal-check-views metal-check-pin-order
+
+metal-views metal-update-views metal-check-views metal-check-pin-order:
+	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VIEWS_VARIABLES) CHECKS_DIR=build/checks_metal \
+	    PIN_ORDER_LEF=views/metal/swf_top.lef
 
 clean:
 	rm -rf $(BUILD)

@@ -74,7 +74,37 @@ proc draw_routes {out_dir stage} {
     save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_${stage}_clock.png]
 }
 
-if {$stage eq "place"} {
+# A metal-only revision marks its used spares and rerouted nets, listed by its stage.
+proc draw_marks {out_dir marks} {
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+    set list [open $marks]
+    while {[gets $list line] >= 0} {
+        lassign $line kind name
+        if {$kind eq "inst"} {
+            select -type Inst -name $name -highlight 0
+        } else {
+            select -type Net -name $name -highlight 1
+        }
+    }
+    close $list
+    gui::clear_selections
+    foreach {group x y} {tile_address 66 96 row_address 142 116 aligner 224 79} {
+        gui::add_label [expr {$x - 12}] $y "spares: $group" "" white 24
+    }
+    save_image -resolution [expr {$height / 1200}] [file join $out_dir swf_metal_marks.png]
+}
+
+if {[info exists ::env(PICTURE_MARKS)]} {
+    gui::show "draw_marks $out_dir $::env(PICTURE_MARKS)" false
+} elseif {$stage eq "place"} {
     gui::show "draw_pictures $out_dir" false
 } else {
     gui::show "draw_routes $out_dir $stage" false

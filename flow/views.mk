@@ -15,15 +15,18 @@ VIEWS_FILES := $(VIEWS_DIR)/swf_top.gds $(VIEWS_DIR)/swf_top.v $(VIEWS_DIR)/swf_
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/swf_top_$(corner).lib \
                    $(VIEWS_DIR)/swf_top_$(corner).spef) \
                $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(VIEWS_SDC)))
-COMMITTED_VIEWS := views/swf_top.lef $(foreach corner,$(VIEWS_CORNERS),views/swf_top_$(corner).lib)
+VIEWS_COMMITTED ?= views
+COMMITTED_VIEWS := $(VIEWS_COMMITTED)/swf_top.lef \
+                   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_COMMITTED)/swf_top_$(corner).lib)
 
 .PHONY: views update-views check-views check-pin-order pin-table
 
 views: $(VIEWS_FILES)
 
 update-views: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_COMMITTED)
 	@for view in $(notdir $(COMMITTED_VIEWS)); do \
-	    cmp -s $(VIEWS_DIR)/$$view views/$$view || cp $(VIEWS_DIR)/$$view views/$$view; \
+	    cmp -s $(VIEWS_DIR)/$$view $(VIEWS_COMMITTED)/$$view || cp $(VIEWS_DIR)/$$view $(VIEWS_COMMITTED)/$$view; \
 	done
 
 $(VIEWS_DIR)/inputs.sha: flow/views.tcl flow/settings.tcl $(VIEWS_SDC) FORCE
