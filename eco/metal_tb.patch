@@ -1,8 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index db5bb96..6b02572 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
+@@ -5,9 +5,10 @@
  against a reference model written from the specification (Achernar-SWF
  specification) and the interface description (Achernar-SWF interface). It
  builds with ``verilator --binary --timing`` and runs in the simulator as well.
@@ -16,7 +15,7 @@ index db5bb96..6b02572 100644
  
  Structure
  ---------
-@@ -53,6 +54,11 @@ Every slot that the bench writes puts its picture on a list that the memory
+@@ -53,6 +54,11 @@
  keeps for the whole run, because windows accepted before a swap still read the
  old picture. A read that is not wholly inside the tiles of one tile row of a
  listed picture is answered with SLVERR on every beat and fails the run.
@@ -28,7 +27,7 @@ index db5bb96..6b02572 100644
  
  The first beat of a read comes a set round trip after its address handshake,
  275 cycles (250 ns) unless the run sets a shorter one (see Round trips
-@@ -99,7 +105,12 @@ from a random start state.
+@@ -101,7 +107,12 @@
  Runs
  ----
  
@@ -42,7 +41,7 @@ index db5bb96..6b02572 100644
  
  .. list-table::
     :header-rows: 1
-@@ -213,6 +224,15 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
+@@ -215,6 +226,15 @@
         new picture base. A second group of two other cameras that has to evict
         every line and then repeats with no read.
       - Victim choice, Pins and retire, Tag pipeline, Frame start
@@ -58,7 +57,7 @@ index db5bb96..6b02572 100644
  
  Figures
  -------
-@@ -399,6 +419,11 @@ run alone took 528.1 cycles a window.
+@@ -402,6 +422,11 @@
  The sign-off bench check built the bench in about two minutes on an otherwise
  idle machine, beside the same check of the base.
  
@@ -70,7 +69,7 @@ index db5bb96..6b02572 100644
  Edge tile in lane 4
  -------------------
  
-@@ -537,6 +562,30 @@ first group again until the way is filled. The ways that still hold a line
+@@ -540,6 +565,30 @@
  are taken first, highest first, which needs one such reset where the order 0
  to 7 needed three.
  
@@ -101,7 +100,7 @@ index db5bb96..6b02572 100644
  Readings of the interface
  -------------------------
  
-@@ -549,10 +598,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
+@@ -552,10 +601,6 @@
    after the last swap of its camera has been seen;
  - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
    changed them;
@@ -113,10 +112,9 @@ index db5bb96..6b02572 100644
    can start on its ID at the same edge.
  
 diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
-index 96895e8..2e18ec9 100644
 --- a/tb/swf_dram_model.sv
 +++ b/tb/swf_dram_model.sv
-@@ -14,6 +14,7 @@ module swf_dram_model (
+@@ -14,6 +14,7 @@
      input  wire [9:0]    rlast_error_per_mille,
      input  wire [9:0]    stray_per_mille,
      input  wire          stray_request,       // send one stray beat as soon as the channel is free
@@ -124,7 +122,7 @@ index 96895e8..2e18ec9 100644
      input  wire [31:0]   seed,
  
      // READ ADDRESS
-@@ -40,6 +41,7 @@ module swf_dram_model (
+@@ -40,6 +41,7 @@
      output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
      output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
      output int unsigned  reordered_reads,      // reads started ahead of an older one
@@ -132,7 +130,7 @@ index 96895e8..2e18ec9 100644
      output int unsigned  arready_gaps,
      output int unsigned  rvalid_gaps,
      output int unsigned  protocol_errors
-@@ -55,6 +57,7 @@ module swf_dram_model (
+@@ -55,6 +57,7 @@
      longint       first_cycle [16];
      longint       issue_order [16];
      logic         outside [16];                // read not inside a stored picture, answered with SLVERR
@@ -140,7 +138,7 @@ index 96895e8..2e18ec9 100644
      longint       cycle;
      longint       issued;
      int           current;                     // read being returned when beats do not interleave
-@@ -149,6 +152,7 @@ module swf_dram_model (
+@@ -149,6 +152,7 @@
          logic next_arready;
          logic stray_now;
          logic read_outside;
@@ -148,7 +146,7 @@ index 96895e8..2e18ec9 100644
  
          if (cycle == 0) begin
              random_state = (seed == 0) ? 32'h1 : seed;
-@@ -191,7 +195,8 @@ module swf_dram_model (
+@@ -191,7 +195,8 @@
                  if ({1'b0, araddr[11:0]} + 13'(16 * (int'(arlen) + 1)) > 13'h1000) begin
                      protocol_error($sformatf("read at %h of %0d beats crosses 4 KB", araddr, arlen + 1));
                  end
@@ -158,7 +156,7 @@ index 96895e8..2e18ec9 100644
                  if (read_outside) begin
                      protocol_error($sformatf("read at %h of %0d beats on ID %0d lies outside every stored picture",
                                               araddr, arlen + 1, arid));
-@@ -204,11 +209,15 @@ module swf_dram_model (
+@@ -204,11 +209,15 @@
                      beats[arid] = int'(arlen) + 1;
                      sent[arid] = 0;
                      outside[arid] = read_outside;
@@ -174,7 +172,7 @@ index 96895e8..2e18ec9 100644
                      if (outstanding > 16) begin
                          protocol_error("more than 16 reads outstanding");
                      end
-@@ -296,6 +305,10 @@ module swf_dram_model (
+@@ -296,6 +305,10 @@
                          if (outside[choice]) begin
                              rresp <= RESP_SLVERR;
                              error_on_channel = 1'b1;
@@ -185,7 +183,7 @@ index 96895e8..2e18ec9 100644
                          end else if (chance_per_mille(int'(error_per_mille))) begin
                              rresp <= (next_random() % 2 == 0) ? 2'b10 : 2'b11;
                              error_on_channel = 1'b1;
-@@ -322,6 +335,7 @@ module swf_dram_model (
+@@ -322,6 +335,7 @@
          error_beats = 0;
          stray_beats = 0;
          reordered_reads = 0;
@@ -193,7 +191,7 @@ index 96895e8..2e18ec9 100644
          arready_gaps = 0;
          rvalid_gaps = 0;
          protocol_errors = 0;
-@@ -342,6 +356,7 @@ module swf_dram_model (
+@@ -342,6 +356,7 @@
              first_cycle[i] = 0;
              issue_order[i] = 0;
              outside[i] = 1'b0;
@@ -202,10 +200,9 @@ index 96895e8..2e18ec9 100644
      end
  
 diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
-index 29bafa3..fddc6fb 100644
 --- a/tb/swf_ref_model.sv
 +++ b/tb/swf_ref_model.sv
-@@ -30,6 +30,7 @@ package swf_ref_model;
+@@ -30,6 +30,7 @@
          logic [19:0]        pitch;
          logic [11:0]        width;
          logic [11:0]        height;
@@ -213,7 +210,7 @@ index 29bafa3..fddc6fb 100644
      } window_t;
  
      // Reference picture as firmware stores it, without padding.
-@@ -52,7 +53,7 @@ package swf_ref_model;
+@@ -52,7 +53,7 @@
      localparam logic [11:0] ADDR_ERROR_COUNT  = 12'h010;
      localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h014;
      localparam logic [11:0] ADDR_LOOK_PEAK    = 12'h018;
@@ -222,7 +219,7 @@ index 29bafa3..fddc6fb 100644
  
      localparam logic [1:0] RESP_OKAY   = 2'b00;
      localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -63,8 +64,14 @@ package swf_ref_model;
+@@ -63,8 +64,14 @@
  
      // CONTENT-ADDRESSED MEMORY
  
@@ -237,7 +234,7 @@ index 29bafa3..fddc6fb 100644
          mixed = {24'b0, address} * 64'h9E37_79B9_7F4A_7C15;
          mixed = mixed ^ (mixed >> 29);
          mixed = mixed * 64'hBF58_476D_1CE4_E5B9;
-@@ -79,6 +86,12 @@ package swf_ref_model;
+@@ -79,6 +86,12 @@
          return beat;
      endfunction
  
@@ -250,7 +247,7 @@ index 29bafa3..fddc6fb 100644
      // STORED PICTURES
      // Every picture that firmware has placed in memory during the run. Older
      // pictures stay, because windows accepted before a swap still read them.
-@@ -117,6 +130,18 @@ package swf_ref_model;
+@@ -117,6 +130,18 @@
          return 1'b0;
      endfunction
  
@@ -269,7 +266,7 @@ index 29bafa3..fddc6fb 100644
      // HOMOGRAPHY
  
      function automatic logic signed [15:0] round_saturate(longint numerator, longint denominator);
-@@ -198,6 +223,7 @@ package swf_ref_model;
+@@ -198,6 +223,7 @@
          window.pitch = {slot.pitch, 6'b0};
          window.width = {slot.width, 3'b0};
          window.height = {slot.height, 3'b0};
@@ -277,7 +274,7 @@ index 29bafa3..fddc6fb 100644
          return window;
      endfunction
  
-@@ -255,12 +281,15 @@ package swf_ref_model;
+@@ -255,12 +281,15 @@
          longint offset;
          longint tx;
          longint ty;
@@ -296,7 +293,7 @@ index 29bafa3..fddc6fb 100644
          tx = offset / 64 + 8;
          return offset % 64 == 0
              && tx >= clamp_tile_x(window, first_tile_x(window)) && tx <= clamp_tile_x(window, last_tile_x(window))
-@@ -301,14 +330,21 @@ package swf_ref_model;
+@@ -301,14 +330,21 @@
          return window.base + 40'(ty - 8) * 40'(window.pitch) + 40'(64 * (tx - 8));
      endfunction
  
@@ -319,10 +316,9 @@ index 29bafa3..fddc6fb 100644
          return data;
      endfunction
 diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
-index a1dea88..980b59a 100644
 --- a/tb/swf_tb.sv
 +++ b/tb/swf_tb.sv
-@@ -121,6 +121,7 @@ module swf_tb;
+@@ -122,6 +122,7 @@
      logic [9:0]  rlast_error_per_mille;
      logic [9:0]  stray_per_mille;
      logic        stray_request;
@@ -330,7 +326,7 @@ index a1dea88..980b59a 100644
      logic [31:0] dram_seed;
      int unsigned reads_total;
      int unsigned reads_outstanding;
-@@ -128,6 +129,7 @@ module swf_tb;
+@@ -129,6 +130,7 @@
      int unsigned error_beats;
      int unsigned stray_beats;
      int unsigned reordered_reads;
@@ -338,7 +334,7 @@ index a1dea88..980b59a 100644
      int unsigned arready_gaps;
      int unsigned rvalid_gaps;
      int unsigned dram_protocol_errors;
-@@ -144,6 +146,7 @@ module swf_tb;
+@@ -145,6 +147,7 @@
          .rlast_error_per_mille (rlast_error_per_mille),
          .stray_per_mille       (stray_per_mille),
          .stray_request         (stray_request),
@@ -346,7 +342,7 @@ index a1dea88..980b59a 100644
          .seed                  (dram_seed),
          .arvalid               (m_axi_arvalid),
          .arready               (m_axi_arready),
-@@ -164,6 +167,7 @@ module swf_tb;
+@@ -165,6 +168,7 @@
          .error_beats           (error_beats),
          .stray_beats           (stray_beats),
          .reordered_reads       (reordered_reads),
@@ -354,7 +350,7 @@ index a1dea88..980b59a 100644
          .arready_gaps          (arready_gaps),
          .rvalid_gaps           (rvalid_gaps),
          .protocol_errors       (dram_protocol_errors)
-@@ -384,6 +388,10 @@ module swf_tb;
+@@ -398,6 +402,10 @@
          logic [31:0] reserved;
          if (req_valid && req_ready && core_armed && core_live) begin
              window = model.accept(presented);
@@ -365,7 +361,7 @@ index a1dea88..980b59a 100644
              place_lines(window, presented.frame_start);
              expected.push_back(window);
              requests_accepted++;
-@@ -2372,19 +2380,164 @@ module swf_tb;
+@@ -2409,19 +2417,164 @@
          check_core_registers();
      endtask
  
@@ -537,7 +533,7 @@ index a1dea88..980b59a 100644
  
          errors = 0;
          cycle = 0;
-@@ -2406,21 +2559,8 @@ module swf_tb;
+@@ -2443,21 +2596,8 @@
          scan_en = 1'b0;
          scan_mode = 1'b0;
          scan_in = '0;
@@ -560,7 +556,7 @@ index a1dea88..980b59a 100644
          core_sync1 = 1'b1;
          core_sync2 = 1'b1;
          core_sync3 = 1'b1;
-@@ -2478,22 +2618,14 @@ module swf_tb;
+@@ -2515,22 +2655,14 @@
          lite_rst_n = 1'b1;
          repeat (4) @(posedge lite_clk);
  

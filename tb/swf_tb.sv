@@ -113,6 +113,7 @@ module swf_tb;
 
     // MEMORY SYSTEM
     int unsigned round_trip;
+    int unsigned round_trips [$];      // round trips of the reads taken, in the order first used
     logic [7:0]  arready_gap_percent;
     logic [7:0]  rvalid_gap_percent;
     logic        out_of_order;
@@ -208,6 +209,19 @@ module swf_tb;
     int unsigned total_error_beats;
     int unsigned total_stray_beats;
 
+    function automatic string round_trip_text();
+        string text;
+        if (round_trips.size() < 2) begin
+            return $sformatf("round trip %0d cycles", (round_trips.size() == 0) ? round_trip : round_trips[0]);
+        end
+        text = "round trips";
+        foreach (round_trips[i]) begin
+            text = {text, (i == 0) ? " " : (i == round_trips.size() - 1) ? " and " : ", ",
+                    $sformatf("%0d", round_trips[i])};
+        end
+        return {text, " cycles"};
+    endfunction
+
     task automatic finish_run();
         errors += int'(dram_protocol_errors);
 
@@ -223,8 +237,8 @@ module swf_tb;
 
         $display("%s: %0d windows checked, %0d reads, %0d beats with a bad response or rlast, %0d stray beats, %0d cycles",
                  test_name, windows_checked, reads_total, total_error_beats, total_stray_beats, cycle);
-        $display("%s: round trip %0d cycles, %0d reads out of order, %0d arready gaps, %0d rvalid gaps with data waiting",
-                 test_name, round_trip, reordered_reads, arready_gaps, rvalid_gaps);
+        $display("%s: %s, %0d reads out of order, %0d arready gaps, %0d rvalid gaps with data waiting",
+                 test_name, round_trip_text(), reordered_reads, arready_gaps, rvalid_gaps);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -448,6 +462,8 @@ module swf_tb;
 
     // READ EVENTS
     always @(posedge clk) begin
+        int unsigned outstanding_before;
+        bit          read_finished;
         if (error_beats < seen_error_beats) begin
             seen_error_beats = 0;
         end
@@ -464,7 +480,15 @@ module swf_tb;
             seen_stray_beats++;
             total_stray_beats++;
         end
-        if (m_axi_arvalid && m_axi_arready || m_axi_rvalid && m_axi_rready) begin
+        if (m_axi_arvalid && m_axi_arready && (round_trips.size() == 0 || round_trips[$] != round_trip)) begin
+            round_trips.push_back(round_trip);
+        end
+
+        // The memory sends stray beats whether the block works or not, so only
+        // a read taken or finished counts as progress.
+        read_finished = reads_outstanding < outstanding_before;
+        outstanding_before = reads_outstanding;
+        if (m_axi_arvalid && m_axi_arready || read_finished) begin
             last_progress = cycle;
         end
     end
@@ -554,9 +578,20 @@ module swf_tb;
     end
 
     // WATCHDOG
+    // A held win_ready stops the windows on purpose, so it counts as progress,
+    // but a hold whose reads never settle must still end the run.
+    longint      hold_start;
+
     always @(posedge clk) begin
         if (cycle > cycle_limit) begin
             fail($sformatf("time out after %0d cycles", cycle));
+            finish_run();
+        end
+        if (!win_ready_hold_low) begin
+            hold_start = cycle;
+        end else if (cycle - hold_start > 20000) begin
+            fail($sformatf("win_ready held low for 20000 cycles with %0d reads outstanding and %0d taken",
+                           reads_outstanding, reads_total));
             finish_run();
         end
         if (win_ready_hold_low || request_queue.size() == 0 && !req_valid && expected.size() == 0) begin
@@ -1516,8 +1551,10 @@ module swf_tb;
             push_request(0, 50 + block, 30, block == 0);
             push_request(1, 50 + block, 30);
         end
+        // The reset waits for all 16 reads, which come a few cycles after the
+        // 12 that the case needs, so that the check below keeps some margin.
         start = cycle;
-        while (reads_outstanding < 12 && cycle - start < 5000) begin
+        while (reads_outstanding < 16 && cycle - start < 5000) begin
             @(posedge clk);
         end
         if (reads_outstanding < 12) begin
