@@ -7,7 +7,7 @@ METAL_TB_PATCH ?= $(wildcard eco/metal_tb.patch)
 METAL_PATCHES := $(METAL_RTL_PATCH) $(METAL_TB_PATCH)
 METAL_RTL := $(patsubst rtl/%,$(METAL_BUILD)/src/rtl/%,$(RTL))
 
-.PHONY: metal metal-sources metal-synth metal-route metal-final metal-equivalence
+.PHONY: metal metal-sources metal-synth metal-route metal-final metal-equivalence metal-paths
 
 # PATCHED SOURCES
 $(METAL_BUILD)/src/inputs.sha: $(ECO_BUILD)/src/inputs.sha $(METAL_PATCHES) FORCE
@@ -90,3 +90,15 @@ metal-equivalence: $(METAL_BUILD)/final/swf_top.gds
 	$(call check_equivalence,$(METAL_BUILD)/final/swf_top.def,$(METAL_BUILD)/synth/stages,$(METAL_BUILD)/equivalence,$(METAL_RTL))
 
 metal: metal-final metal-equivalence
+
+# PATHS FOR THE RUN RECORD
+# Reads the parasitics of the level's last full sign-off run.
+METAL_SIGNOFF ?= build/signoff/metal_full
+metal-paths:
+	for corner in SS FF; do \
+	    SWF_BUILD_DIR=$(METAL_BUILD) SWF_PATHS_CORNER=$$corner \
+	    SWF_PATHS_SPEF=$(METAL_SIGNOFF)/parasitics/$$corner.spef \
+	        $(call run_layout,flow/metal_paths.tcl,$(METAL_BUILD)/paths_$$corner.log) > /dev/null || exit 1; \
+	done
+	cat $(METAL_BUILD)/paths/SS.rpt | head -40
+

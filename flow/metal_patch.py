@@ -269,13 +269,30 @@ def main():
             cell.kind != "comb" or cell.output_roles[pin][0] != "const")
 
     by_value = {}
+    equals = defaultdict(list)
     for net, value in graphs["layout"].wide.items():
         if value in (0, MASK) or not usable(net):
             continue
+        equals[value].append(net)
         current = by_value.get(value)
         if current is None:
             by_value[value] = net
     candidates = list(by_value.items())
+
+    # A signal that the layout buffers comes in several equal nets. A spare's input takes the
+    # one whose driver is strongest for its distance, because a weak gate driving the wire to a
+    # spare group is slow and its slew comes near the limit.
+    def drive(net):
+        instance, pin = layout.drivers[net][0]
+        if instance == "":
+            return 4.0
+        match = re.search(r"x(\d+)", layout.masters[instance].name.split("_")[0])
+        return float(match.group(1)) if match else 1.0
+
+    def best_equal(net, where):
+        choices = equals.get(graphs["layout"].wide.get(net), [net])
+        return min(choices, key=lambda n: ((distance(where, driver_place(n)) if driver_place(n) else 0.0)
+                                           + 20.0) / drive(n))
     report = [f"changed endpoints: {len(changed)}"]
 
     # SEARCH
@@ -445,6 +462,10 @@ def main():
         kept = None
         for score, _, option, gates in ranked[:40]:
             instance, pin, current, form, source = option
+            if gates:
+                spare = gates[0][0]
+                source = best_equal(source, (spare["x"], spare["y"]))
+                option = (instance, pin, current, form, source)
             saved = save_state(graphs["layout"], instance)
             apply_edit(graphs["layout"], cells, instance, pin, form, current, source, gates)
             simulate(graphs["layout"])
