@@ -21,7 +21,7 @@ define content_stamp
 endef
 
 .PHONY: all synth floorplan place cts route final picture check-floorplan early equivalence sim model \
-        ci signoff signoff-base signoff-eco signoff-metal clean FORCE
+        ci signoff signoff-base signoff-eco signoff-metal eco-built clean FORCE
 
 all: place
 
@@ -118,10 +118,13 @@ ci: metal-sources
 	$(MAKE) place check-floorplan early equivalence eco-early metal-early
 
 # SIGN-OFF
-# The change starts from the base's final database, and the two levels are then signed off
-# independently, so `make -j2 signoff` runs them side by side. The change's part also builds
-# the hand-off views.
+# The change starts from the base's final database and the revision from the change's, and
+# the three levels are then signed off independently, so `make -j2 signoff` runs two of them
+# side by side. The change's layout is built once, ahead of both later levels.
 signoff: signoff-base signoff-eco signoff-metal
+
+eco-built: final
+	$(MAKE) eco
 
 signoff-base: final
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_splash -exit flow/picture.tcl
@@ -129,15 +132,13 @@ signoff-base: final
 	$(MAKE) check-floorplan
 	signoff run signoff/swf.toml --out build/signoff/full
 
-signoff-eco: final
-	$(MAKE) eco
+signoff-eco: eco-built
 	$(MAKE) eco-checks
 	$(MAKE) views
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final SWF_BUILD_DIR=build/eco openroad -no_splash -exit flow/picture.tcl
 	signoff run signoff/swf_eco.toml --out build/signoff/eco_full
 
-signoff-metal: final
-	$(MAKE) eco-final
+signoff-metal: eco-built
 	$(MAKE) metal
 	$(MAKE) metal-checks
 	$(MAKE) metal-views
