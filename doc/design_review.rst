@@ -254,3 +254,68 @@ of the change's runs named in ``runs/eco.rst``.
      - The four-camera run includes windows at the top and bottom edges and
        must stay within 561 cycles a window.
      - ``cameras`` along the north and south edges: 453.2 cycles a window against 561; pass
+
+Metal-only revision
+-------------------
+
+One reviewer read the requirements, the plan of the metal-only revision
+(specification, Metal-only revision), the interface, the late change's patch,
+the register block and the spare and change scripts, and worked cases through
+them. Results are those of the runs named in ``runs/metal.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - A slot never swapped in, ``W = H = 0``, ``px`` = 0, ``py`` = 24.
+       Every lane is an east lane and takes byte 7 of the edge word, so
+       moving the sequencer to tile 8 and row 64 alone still streams pixel
+       (7, 0), not (0, 0). Making all 17 columns west needs a wider
+       register, which metal cannot add.
+     - serious
+     - For width 0 the count of west columns loads 15, so lane 0 of every
+       beat is west and takes byte 0. For height 0 the clamped row takes the
+       north rule and loads 0. No register is added.
+     - ``unset_slots``: windows of never-swapped slots alone and between
+       windows of swapped slots of the same and other cameras, every pixel
+       against the model; passes on ``swf_metal``, fails in every size-0 beat
+       on ``swf_eco``
+   * - DR-28
+     - After ``rst_n``, ``BASE`` = ``PITCH`` = ``W`` = ``H`` = 0, so a
+       request to a never-swapped slot reads 4 beats at address 0, against
+       the rule that the block reads only inside the stored picture, and an
+       error response makes the pixels whatever was returned.
+     - minor
+     - The window is a function of that tile only, and the interface states
+       the read and its response as they are. The integration notes tell
+       firmware to commit every slot of a camera before its first request.
+       Removing the read is not in this revision.
+     - ``unset_slots``: the tile at address 0 answered with OKAY, SLVERR and
+       DECERR, the pixels checked against the bytes as returned; passes
+   * - DR-29
+     - The read address resets to 0, the ``ID`` offset, so an OR at the read
+       data flop's input loads 1 in ``lite_rst_n`` where the RTL loads 0, and
+       equivalence fails on resets. The read multiplexer also carries values
+       launched by ``clk`` (``WINDOW_COUNT`` from the aligner, 220 um away),
+       timed at 909 ps, and the detour to a spare group lands on them. No tie
+       lies near the register block for bit 0's constant.
+     - serious
+     - The bit-1 term is taken from the layout's existing ``ID`` select,
+       which already carries the register reset, so it adds nothing in reset.
+       Bit 0 loses its term by moving one input of its multiplexer to an
+       existing net, which needs no tie. Every path into ``s_axil_rdata[1]``
+       and ``[0]`` is timed at one ``clk`` period, as before.
+     - sign-off ``equiv`` with the patched RTL, resets included; ``unset_slots``
+       reads ``ID`` in traffic and in the first cycle after ``lite_rst_n``
+       ends; sign-off timing of both endpoints, named in ``runs/metal.rst``
+
+The plan also corrected one fact: the change stage prints only a count of
+spares for each group, so the revision reads the free families from the
+database. The row-address group had no inverter and no XOR2 left.
+

@@ -5,25 +5,53 @@ Achernar-SWF is a flat hard block of 249.075 x 166.050 um on ASAP7 with 20
 SRAM macros. It takes block requests from the CTU scheduler, reads reference
 tiles over its own AXI4 read master, and streams search windows to the motion
 search engine. Firmware sets it up over an AXI4-Lite slave. The block is
-handed off at the level ``swf_eco``, which reads reference pictures stored
-without padding. Its ports, registers and protocols are described in
-Achernar-SWF interface.
+handed off at the level ``swf_metal``, the metal-only revision of the late
+change ``swf_eco``, which reads reference pictures stored without padding.
+Its ports, registers and protocols are described in Achernar-SWF interface.
 
 The figures of ``swf_eco`` come from the full sign-off run on change run 8
 (``make eco`` with the stage of commit 4a9dba0, recorded in
 ``runs/signoff.csv``), and the base figures
 beside them from the full sign-off run on layout 6, the base layout that the
 change starts from. The arrival ranges and skews per clock are the spread of
-the register clock pins in each run's timing report.
+the register clock pins in each run's timing report. ``swf_metal`` keeps every
+cell, the clock tree and the pins of change run 8, and its own figures are
+given under Changes in swf_metal.
+
+Changes in swf_metal
+--------------------
+
+The revision was made in metal alone on change run 8: every cell and filler
+keeps its master and place, and only signal wires and vias on M1 to M7 and
+the connections of nine spare cells changed. The outline, pins, pin order,
+clock tree and power grid are those of ``swf_eco``. For the SoC and firmware:
+
+- ``ID`` reads ``0x53570102``. Firmware that checks the version accepts it
+  wherever it accepts ``0x53570101``, because registers and behaviour are
+  otherwise those of ``swf_eco``.
+- A request to a slot that was never swapped in after ``rst_n`` now gives a
+  defined window: every pixel is byte 0 of the tile at ``BASE``, as the
+  memory returned it. In ``swf_eco`` such a window showed bank contents left
+  by other windows.
+- Such a request still reads 4 beats at address 0, because ``BASE`` is 0
+  after ``rst_n``. Firmware must commit every slot of a camera before that
+  camera's first request, and the NoC must accept a read at address 0 from
+  the block, with any response.
+- The views in ``views/metal/`` replace those in ``views/``: ``swf_top.lef``
+  (equal to that of ``swf_eco``), ``swf_top_SS.lib``, ``swf_top_TT.lib`` and
+  ``swf_top_FF.lib``. The GDS, netlist and parasitics come from
+  ``make metal-views`` in ``build/views_metal/``, and the constraints are
+  unchanged.
 
 Views
 -----
 
-``make views`` builds the views from the final layout of the level into
-``build/views/``. ``make update-views`` copies the LEF and the three Liberty
-models into ``views/``, where they are committed; the build itself never
-writes ``views/``, so that sign-off compares the committed views with the
-built ones.
+``make views`` builds the views from the final layout of ``swf_eco`` into
+``build/views/``, and ``make metal-views`` those of ``swf_metal`` into
+``build/views_metal/``. ``make update-views`` and ``make metal-update-views``
+copy the LEF and the three Liberty models into ``views/`` and
+``views/metal/``, where they are committed; the build itself never writes
+them, so that sign-off compares the committed views with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +128,8 @@ are used:
 ``make check-views`` times the block flat at each corner and compares the
 models with it at every port group. ``make check-pin-order`` compares the
 LEF with the pin table below and the pins of ``swf_eco`` with those of the
-base.
+base. ``make metal-check-views`` and ``make metal-check-pin-order`` do the
+same for ``swf_metal``.
 
 Clocks
 ------

@@ -350,3 +350,37 @@ each window is clamped at its own picture's edges. ``WIDTH`` runs from 128 to
 3840 and ``HEIGHT`` from 80 to 2160. A request to a slot that was never
 swapped in after ``rst_n`` (size 0) reads only the tile at ``BASE``, and
 the pixels of its window are undefined.
+
+Slots of size 0 and ``ID`` (level ``swf_metal``)
+-------------------------------------------------
+
+The metal-only revision of the late change defines the windows of a slot that
+was never swapped in after ``rst_n``. Everything else holds as in
+``swf_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or behaviour
+     - ``swf_eco``
+     - ``swf_metal``
+   * - window of a slot never swapped in after ``rst_n``
+     - undefined pixels
+     - every pixel is byte 0 of the tile at ``BASE``, as returned by the read
+   * - ``ID``
+     - ``0x53570101``
+     - ``0x53570102``
+
+Such a slot has ``BASE``, ``PITCH``, ``WIDTH``, ``HEIGHT`` and the
+homography at 0. The clamp rule above then gives column 64 and row 64 for
+every pixel, that is pixel (0, 0) of tile (0, 0) of a picture at ``BASE``.
+The block reads that tile, 4 beats at address 0, once for the window or not
+at all if the tile is still in the cache, and every beat of the window shows
+byte 0 of the first beat as the memory returned it. With an error response
+the window shows the returned byte 0 all the same, and ``ERROR_COUNT`` and
+the read error bit of ``STATUS`` count the beats as for any read.
+
+This read lies outside every stored picture unless one starts at address 0,
+which the rule on reads outside the stored picture above does not cover.
+Firmware must commit every slot of a camera before that camera's first
+request, and the SoC must accept a read at address 0 from the block.

@@ -605,6 +605,88 @@ design reads ``0x53570101``. Firmware checks the version before it programs a
 slot. ``WIDTH`` is at most 3840 and ``HEIGHT`` at most 2160 in both designs;
 larger values are not supported.
 
+Metal-only revision
+-------------------
+
+Once the late change is handed off, its base layers are taken as built, and a
+second change is made in metal alone as level ``swf_metal``. Every cell and
+filler of the change's final layout keeps its master and place. Only signal
+wires and vias on M1 to M7 and the connections of free spares change. Pins,
+pin order, outline, the M8 and M9 grid and every target stay as they are. The
+revision is a patch in ``eco/`` on the change's patched RTL and bench, and
+``make metal`` builds it from the change's final database.
+
+Slots of size 0
+^^^^^^^^^^^^^^^
+
+A slot that was never swapped in after ``rst_n`` has every active register at
+0, so ``W = H = 0``, ``XL = YL = 7`` and ``BASE = PITCH = 0``. The evaluator's
+window clamp then holds ``px`` at 0 and ``py`` between 0 and 48. The
+predictor already clamps every position to tile (8, 8), because the lower
+bound is applied last, and reads that one tile at ``BASE``. The interface's
+clamp rule gives column ``max(min(x, 63), 64) = 64`` and row 64, so every
+pixel of such a window is pixel (0, 0) of that tile, byte 0 as the block
+fetched it.
+
+In ``swf_eco`` the sequencer treated width 0 as a window wholly east of the
+picture, so every lane took byte 7 of tile 7, and height 0 as wholly south,
+so every row read row 63. Tile 7 and row 63 are never filled for such a slot,
+so the window streamed whatever other windows had left in the banks. The
+revision changes two loads of the sequencer's window constants and nothing
+else:
+
+- For width 0 the count of west columns loads 15. Lane 0 of every beat
+  (window tile columns 0, 4, 8 and 12) is then a west lane, so every beat
+  reads tile 8's bank column at lane 0's address and shows its byte 0 in
+  every lane. Lane 3 of beat 3 (tile column 15) stays an east lane, which
+  shows the same edge pixel.
+- For height 0 the clamped row takes the north rule like any other slot:
+  ``py`` is at most 48, so it loads 0 and never moves, because the first
+  picture row of the window (``64 - py``) lies below its last
+  (``63 - py``).
+
+A count of west columns from 13 to 15 gives the same beats at ``px = 0``; 15
+is the value that sets every bit of the register, which suits a change made
+from spares. No register is added.
+
+The read itself stays. ``BASE`` is 0 after ``rst_n``, so a request to such a
+slot reads the 4 beats at address 0, and the window shows byte 0 of them as
+returned, also with an error response. The integration notes tell firmware to
+commit every slot of a camera before that camera's first request.
+
+Identification
+^^^^^^^^^^^^^^
+
+``ID`` reads ``0x53570102``. Bit 0 loses the term that sets it and bit 1
+gains one. The read address register resets to 0, the ``ID`` offset, so the
+term for bit 1 must take effect only where the read data register's reset
+does not, as the RTL's reset branch loads 0. Paths into ``s_axil_rdata[0]``
+and ``[1]`` keep the timing of every read data bit: values launched by ``clk``
+(``STATUS``, the counters, ``WINDOW_COUNT``) are timed at one ``clk``
+period, and no exception is added.
+
+Build in metal
+^^^^^^^^^^^^^^
+
+The late change's stage leaves 69 spares in three groups, placed at the
+predictor's tile address stage, the sequencer's row address and the aligner.
+Their families are read from the database, because the change's stage records
+only a count for each group. A spare is free when every input other than a
+clock is driven by a tie cell and its output drives nothing. Its inputs share
+one ``TIELO``. A spare put to use leaves its tie driving nothing, and the tie
+stays.
+
+The stage synthesizes the patched RTL, finds the changed endpoints as the late
+change's stage does, and maps each onto the start layout: the endpoint's pin,
+or an input pin of its layout cone, takes a spare tie, an existing net, or a
+function of its present net and one existing net (XOR, NAND or NOR in one
+spare, OR or AND in two). A NAND2 or NOR2 with joined inputs, or an AOI22 or
+OAI22 with paired inputs, stands in for an inverter, NOR or NAND where the
+group has none left. Each choice is proven equal by SAT on every endpoint it
+reaches before it is kept. Setup starts from +34.4 ps at SS and hold from
++7.9 ps at FF in the change's sign-off run, and no cell can be added, so the
+choice weighs the spares used and the wire they add.
+
 RTL freeze
 ----------
 

@@ -135,12 +135,30 @@ decided something is named in the last column.
      - 0
      - 11,606
      - Late change
+   * - Metal run 1 (on change run 8)
+     - GDS, full sign-off; every layout check passed, a fault check failed on a bench edit made during the run
+     - +34.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,606
+     - Metal-only revision
+   * - Metal run 2 (on change run 8)
+     - GDS; sign-off logic, timing and function checks
+     - +34.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,606
+     - Metal-only revision
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
 of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's
 grid is that of commit b960946. Layout 6 is the base's fixed outline with the
 hold margins of commit 64ecfd9. The change runs start from layout 6's final
-database.
+database, and the metal runs from change run 8's.
 
 Records
 -------
@@ -165,6 +183,9 @@ Records
    * - ``eco.rst``
      - the late change on the closed base: its function checks, the stage's
        runs, what failed on the way, and both levels before and after
+   * - ``metal.rst``
+     - the metal-only revision on the change's final database: the spares
+       used and left, the changed endpoints and their slack, and the two runs
    * - ``release.rst``
      - releases 1.2, 1.1 and 1.0: the clean-checkout build of both levels,
        the release bars, and the shorter bench runs of 1.2

@@ -33,3 +33,20 @@ swf_eco,setup_slack_ns,0.034425
 swf_eco,synth_cells,45313
 swf_eco,timed_endpoints,84562
 swf_eco,wire_length_um,595450
+swf_metal,bench_camera_cycles_per_window,453.23
+swf_metal,bench_cycles_per_window,320
+swf_metal,bench_lookahead_occupancy,6
+swf_metal,cell_area_um2,11606.3
+swf_metal,core_area_um2,39579.9
+swf_metal,die_area_um2,41358.9
+swf_metal,die_aspect,1.5
+swf_metal,excepted_endpoints,10512
+swf_metal,exceptions,8
+swf_metal,hold_slack_ns,0.007914
+swf_metal,max_delays_ns,10.909
+swf_metal,period_ns,0.909
+swf_metal,power_mw,119.343
+swf_metal,setup_slack_ns,0.034425
+swf_metal,synth_cells,45304
+swf_metal,timed_endpoints,84562
+swf_metal,wire_length_um,595701
