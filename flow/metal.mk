@@ -7,7 +7,7 @@ METAL_TB_PATCH ?= $(wildcard eco/metal_tb.patch)
 METAL_PATCHES := $(METAL_RTL_PATCH) $(METAL_TB_PATCH)
 METAL_RTL := $(patsubst rtl/%,$(METAL_BUILD)/src/rtl/%,$(RTL))
 
-.PHONY: metal metal-sources metal-synth metal-route metal-final metal-equivalence metal-paths
+.PHONY: metal metal-sources metal-synth metal-route metal-route-only metal-final metal-equivalence metal-paths
 
 # PATCHED SOURCES
 $(METAL_BUILD)/src/inputs.sha: $(ECO_BUILD)/src/inputs.sha $(METAL_PATCHES) FORCE
@@ -75,6 +75,12 @@ $(METAL_BUILD)/route/swf_top.odb: $(METAL_BUILD)/route/inputs.sha
 	    $(call run_layout,flow/metal.tcl,$(METAL_BUILD)/metal.log)
 
 metal-route: $(METAL_BUILD)/route/swf_top.odb
+
+# The stage alone on the present edit list and start database, with no prerequisite, so that
+# a check can run it in a copy of the build that holds only those.
+metal-route-only:
+	SWF_BUILD_DIR=$(METAL_BUILD) SWF_METAL_START=$(METAL_START)/swf_top.odb \
+	    $(call run_layout,flow/metal.tcl,$(METAL_BUILD)/metal.log)
 
 # FINISH
 $(METAL_BUILD)/final/inputs.sha: flow/finish.tcl flow/stream.py FORCE

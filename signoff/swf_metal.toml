@@ -70,9 +70,9 @@ needs = ["build/metal/final/swf_top.def"]
 [[fault]]
 name = "filler_moved_by_the_stage"
 build = "echo 'set moved [lindex [[ord::get_db_block] getInsts] end]; $moved setLocation [expr {[lindex [$moved getLocation] 0] + 216}] [lindex [$moved getLocation] 1]' >> build/metal/route/edits.tcl"
-command = "make metal-route"
+command = "make metal-route-only"
 says = "the base layers changed"
-needs = ["build/metal/route/edits.tcl"]
+needs = ["build/metal/route/edits.tcl", "build/eco/final/swf_top.odb"]
 
 # HAND-OFF VIEWS
 # The committed views of the level handed off must equal those built from its final layout.
