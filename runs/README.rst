@@ -145,7 +145,7 @@ decided something is named in the last column.
      - 11,606
      - Metal-only revision
    * - Metal run 2 (on change run 8)
-     - GDS; sign-off logic, timing and function checks
+     - GDS, full sign-off in the release 1.3 build, SIGNOFF PASS
      - +34.4
      - 0
      - +7.9
@@ -187,8 +187,8 @@ Records
      - the metal-only revision on the change's final database: the spares
        used and left, the changed endpoints and their slack, and the two runs
    * - ``release.rst``
-     - releases 1.2, 1.1 and 1.0: the clean-checkout build of both levels,
-       the release bars, and the shorter bench runs of 1.2
+     - releases 1.3, 1.2, 1.1 and 1.0: the clean-checkout builds of the
+       levels, the release bars, and the shorter bench runs of 1.2
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``
@@ -203,3 +203,11 @@ the base's and its early sign-off run, and passed in 1,075 s (17 min 55 s).
 A run of ``.ci/run`` with an empty ``HOME`` in a clean clone of commit
 ae09f5e, on this machine, passed in 588 s (9 min 48 s); the CI service's own
 time for that landing is not recorded here.
+
+Since the revision, ``make ci`` runs the function checks of all three levels
+side by side. A run of ``.ci/run`` with an empty ``HOME`` in a clean clone of
+commit 1683f0c passed in 1,398 s (23 min 18 s), about 17 min of them in the
+three levels' function checks, whose bench check took longest on
+``swf_metal`` (862 s). A release run of ``swf_metal`` on seven threads went
+on beside it on this machine, so the figure is high by an amount that we did
+not measure, and it lies above the aim of 20 minutes.

@@ -10,11 +10,12 @@ change run 8's final database (``make metal``).
 
 The start database is change run 8 as ``make eco-final`` rebuilds it from the
 committed files: its DEF has SHA-256 ``f92e287d26d6...``. Two metal runs were
-made. Run 1 is ``make metal`` at commit 8217e85, with a full sign-off run
-(``signoff run signoff/swf_metal.toml --record``). Run 2 is the stage of
-commit 8339aff, which differs in one spare input, with sign-off's logic and
-timing checks and its function checks on the bench of commit 059f3c2. The
-figures below are run 2's unless a line says otherwise.
+made. Run 1 is ``make metal`` at commit 8217e85, with a full sign-off run.
+Run 2 is the stage of commit 8339aff, which differs in one spare input. It was
+built from a clean checkout of commit 1683f0c (release 1.3), and its full
+sign-off run there (``signoff run signoff/swf_metal.toml --record``) wrote the
+revision's rows of ``runs/signoff.csv``. The figures below are run 2's unless
+a line says otherwise.
 
 Cause and fix
 -------------
@@ -271,8 +272,13 @@ enable pin at 264 ps:
    PASS  slack        36 of 36 items passed, 279 s
    SIGNOFF PARTIAL swf_metal (not signed off): 14 passed
 
-The full sign-off run of run 2, with the bench of commit 059f3c2, is part of
-release 1.3 (``runs/release.rst``).
+The full sign-off run of run 2, with the bench of commit 059f3c2, gave
+``SIGNOFF PASS`` with 32 checks in the clean-checkout build of release 1.3
+(``runs/release.rst``): coverage 100% of lines and branches, mutants 30 of 30
+and 20 of 20, faults 4 of 4, and 30 nets rerouted. In a second clean
+checkout, the release run (``--release``) and the recording run
+(``--record``) gave ``SIGNOFF PASS`` on the same layout, with setup
++34.4 ps at SS, hold +7.9 ps at FF and 595,663 um of wire.
 
 Before and after
 ----------------
@@ -306,13 +312,13 @@ Before and after
      - +625.1 ps
    * - Wire length
      - 595,450 um
-     - 595,701 um (run 1)
+     - 595,663 um (595,701 in run 1)
    * - Static IR drop, VDD / VSS
      - 1.64% / 1.42%
-     - 1.64% / 1.42% (run 1)
+     - 1.64% / 1.42%
    * - Power, workload
      - 119.34 mW
-     - 119.34 mW (run 1)
+     - 119.34 mW
    * - ``ID``
      - ``0x53570101``
      - ``0x53570102``

@@ -1,8 +1,156 @@
 Releases
 ========
 
-The level handed off is ``swf_eco``; the base level ``swf`` is released beside
-it as the database that the change starts from.
+The level handed off is ``swf_metal`` from release 1.3 on, and was
+``swf_eco`` before. The base level ``swf`` and the late change ``swf_eco`` are
+released beside it as the databases that each later level starts from.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 1683f0c. It adds the metal-only revision ``swf_metal``
+(``runs/metal.rst``) and the bench changes of commit 059f3c2: the watchdog
+counts only reads taken or finished as progress and ends a hold of
+``win_ready`` after 20,000 cycles, ``core_reset`` resets at 16 reads
+outstanding, and the ``swaps`` summary names both round trips. The RTL of
+``swf`` and ``swf_eco``, their patches, layouts and views are those of
+release 1.2.
+
+Clean-checkout builds, 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first build, of commit 1141346, gave ``SIGNOFF PASS`` on ``swf`` (30
+checks) and ``swf_eco`` (32 checks) in 64 min 15 s, and failed one item of
+``swf_metal``:
+
+.. code-block:: text
+
+   ERROR faults       3 of 4 items passed, 72 s
+         error filler_moved_by_the_stage: the command fails without the fault: make[1]: Leaving directory '/var/tmp/signoff-3npyqmmh/release13'
+   SIGNOFF FAIL swf_metal (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+The fault check of the stage's base-layer guard ran ``make metal-route`` in
+sign-off's copy of the project, whose prerequisites reached the base's final
+database, which the copy does not hold (``No rule to make target
+'build/swf/final/swf_top.odb'``). Commit 1683f0c runs the stage alone
+(``make metal-route-only``) and lists the change's final database as needed.
+Nothing that the build makes changed.
+
+The second build, of commit 1683f0c in a clean clone with an empty build
+folder, ran ``make -j2 signoff`` in 62 min 50 s and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS swf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS swf_eco: 32 passed; not applicable: antenna, levels
+   PASS  frozen       4 of 4 items passed
+   PASS  faults       4 of 4 items passed, 91 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS swf_metal: 32 passed; not applicable: antenna, levels
+
+- The project's own checks passed on all three levels, among them scan shift
+  through all 16 chains of ``swf_metal``.
+- The DEFs of ``swf`` and ``swf_eco`` have SHA-256 ``108e7fdbe1b2...`` and
+  ``f92e287d26d6...``, those of release 1.2's rebuild, and ``swf_metal``'s
+  has ``f7d7a81d9f0b...``, that of metal run 2 in ``runs/metal.rst``. The
+  built views equal the committed ones in ``views/`` and ``views/metal/``,
+  and the working tree stayed clean.
+- Peak memory was 46,271 MB, against 41,769 MB for release 1.2: the third
+  level's layout and checks ran beside the other two levels' sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``swf``
+     - ``swf_eco``
+     - ``swf_metal``
+   * - Coverage, lines / branches
+     - 100% / 98.365%
+     - 100% / 99.751%
+     - 100% / 100%
+   * - Mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - ``rtl_simulation_s``
+     - 35.0
+     - 28.3
+     - 26.8
+   * - Bench check, s
+     - 265
+     - 657
+     - 1,075
+   * - Mutant check, s
+     - 1,574
+     - 1,672
+     - 1,290
+
+The check times overlap other runs, so they compare only roughly with 1.2's.
+In this build sign-off's mutant items name no catch by hang on any level,
+where release 1.2's named four.
+
+The machine was shut down while the release runs of that checkout went on, and
+its build folder was lost with it. The commit was cloned and built once more
+in the same way, and the release runs below went in that third checkout. Its
+``make -j2 signoff`` exited 0 in 72 min 25 s, with a peak of 44,785 MB in use
+and a largest process of 12.7 GB, and gave the same verdicts, the same three
+DEFs and views equal to the committed ones. Coverage and mutants came out as
+in the table above, again with no catch by hang.
+
+Release bars, 1.3
+^^^^^^^^^^^^^^^^^
+
+In that checkout, after the build, the release runs of ``swf`` and
+``swf_eco`` went side by side with seven threads each, and then the release
+run of ``swf_metal`` with seven threads, beside a run of ``.ci/run`` in
+another clone (``runs/README.rst``, Continuous integration):
+
+.. code-block:: text
+
+   signoff run signoff/swf.toml --release -j 7 --out build/signoff/release_swf
+   signoff run signoff/swf_eco.toml --release -j 7 --out build/signoff/release_swf_eco
+   signoff run signoff/swf_metal.toml --release -j 7 --out build/signoff/release_swf_metal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Wall time
+   * - ``swf``
+     - ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels
+     - 2,505 s
+   * - ``swf_eco``
+     - ``SIGNOFF PASS``, 32 checks passed; not applicable: antenna, levels
+     - 2,626 s
+   * - ``swf_metal``
+     - ``SIGNOFF PASS``, 32 checks passed; not applicable: antenna, levels
+     - 3,271 s
+
+The peak memory in use was 39,645 MB for the first two runs and 40,103 MB
+while the third ran beside the CI run; the largest process was 10.8 GB. At a
+release only the design's own bench counts: 30 of 30 and 20 of 20 mutants on
+every level, and 100% / 98.365% (``swf``), 100% / 99.751% (``swf_eco``) and
+100% / 100% (``swf_metal``) of lines and branches. The first two runs took
+about 20% longer than 1.2's (2,053 and 2,144 s) in the same arrangement, and
+we did not find out why. The third ran beside the CI run.
+``frozen`` of ``swf_metal`` found 0 changes of base layers,
+pins, pin order and outline, and its four faults were each caught. The last
+lines of the revision's release run:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2649 s
+   PASS  gatesim      24 of 24 items passed, 2800 s
+   PASS  drc          3 of 3 items passed, 2948 s
+   PASS  mutants      2 of 2 items passed, 3151 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 106 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS swf_metal: 32 passed; not applicable: antenna, levels
 
 Release 1.2
 -----------

@@ -46,7 +46,7 @@ swf_metal,hold_slack_ns,0.007914
 swf_metal,max_delays_ns,10.909
 swf_metal,period_ns,0.909
 swf_metal,power_mw,119.343
-swf_metal,setup_slack_ns,0.034425
+swf_metal,setup_slack_ns,0.03442
 swf_metal,synth_cells,45304
 swf_metal,timed_endpoints,84562
-swf_metal,wire_length_um,595701
+swf_metal,wire_length_um,595663
