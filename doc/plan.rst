@@ -276,9 +276,10 @@ after the second parity finishes. An ID counts as outstanding from its address
 handshake. Fill numbers and tile slots are taken when a request loads into the
 AR register.
 
-The design assumes a DRAM round trip of 250 ns (275 cycles) from the address
-handshake to the first data beat. At about 44 new tiles a window, 2 KB in
-flight covers a round trip of about 360 ns at the four-camera rate.
+The design assumes a DRAM round trip of 250 ns from the address handshake to
+the first data beat, taken to the nearest whole cycle (275 cycles at 909 ps,
+300 at 833 ps). At about 44 new tiles a window, 2 KB in flight covers a round
+trip of about 360 ns at the four-camera rate.
 
 Frame start
 ^^^^^^^^^^^
@@ -377,7 +378,9 @@ Sizes and margins
      - Derivation
    * - Window rate, four cameras
      - one every 561 cycles
-     - 120 x 68 blocks x 30 frames x 8 windows = 1.96 M/s at 1.1 GHz
+     - 4 cameras x 2 references x 120 x 68 blocks x 30 frames = 1,958,400
+       windows a second, or 510.6 ns a window, in whole cycles rounded down
+       (612 at 833 ps)
    * - Hit rate
      - one every 320 cycles
      - 80 rows x 4 beats, no idle beat
@@ -645,9 +648,23 @@ else:
   picture row of the window (``64 - py``) lies below its last
   (``63 - py``).
 
-A count of west columns from 13 to 15 gives the same beats at ``px = 0``; 15
-is the value that sets every bit of the register, which suits a change made
-from spares. No register is added.
+A count of west columns from 13 to 15 gives the same window, and 15 is the
+value that sets every bit of the register, which suits a change made from
+spares. No register is added. For width 0 the evaluator places ``px`` in
+[0, W], so ``px`` is always 0, the window has 16 tile columns and no fifth
+tile, and lane ``i`` of beat ``k`` is window tile column ``4k + i``. The
+first east column also loads 0 for width 0, so every lane is an east lane and
+is replicated whatever the count. A beat then reads only the edge column at
+lane 0's address, and lane 0 alone decides which edge pixel it shows. Lane 0
+of beat ``k`` is column ``4k``, at most 12, so with 13, 14 or 15 it is a west
+lane in every beat, and every beat reads tile 8's bank column and shows byte
+0 of its word in all 32 pixels. The three counts differ only in whether lanes
+1 to 3 of beat 3 (columns 13 to 15) are also west lanes, which no read or
+pixel uses. With 12 or less, lane 0 of beat 3 would be an east lane only and
+that beat would show byte 7 of tile 7, as ``swf_eco`` did in every beat. The
+row logic does not use the count, and for height 0 the clamped row stays at
+0, so every row at every ``py`` from 0 to 48 reads row 0 of the tile at
+``BASE``.
 
 The read itself stays. ``BASE`` is 0 after ``rst_n``, so a request to such a
 slot reads the 4 beats at address 0, and the window shows byte 0 of them as
@@ -686,6 +703,31 @@ group has none left. Each choice is proven equal by SAT on every endpoint it
 reaches before it is kept. Setup starts from +34.4 ps at SS and hold from
 +7.9 ps at FF in the change's sign-off run, and no cell can be added, so the
 choice weighs the spares used and the wire they add.
+
+Faster speed grade
+------------------
+
+The encoder's faster bin runs the core clock at 1.2 GHz (833 ps), and the
+fetcher shares that clock with the search engine. Level ``swf_fast`` will be
+the function of ``swf_metal`` laid out anew at that period, with ``lite_clk``
+at 1,666 ps. Uncertainty, OCV, corners and the port budgets in ps stay as
+they are, because the neighbours' delays do not shrink with our clock. Hits
+stay at 320 cycles a window, and the four-camera budget and the round trip
+follow the period by the rules above (612 and 300 cycles).
+
+The work has two steps. First the bench learns to run at any period and is
+timed at both, and the study in ``runs/speed_study.rst`` measures what the
+layout, synthesis and four-camera traffic of ``swf_metal`` give at 833 ps.
+The bench is then locked for the speed work, so that nothing in it moves
+while the design is pushed.
+
+The starting utilization stays at 56%. The outline of ``swf_fast`` is set,
+3:2, from its own netlist at 56% once its RTL is frozen, and the pins keep
+their edges and order. The period becomes a value that each level sets, so
+that ``swf``, ``swf_eco`` and ``swf_metal`` rebuild byte for byte. A change
+to the RTL for timing is made only for a path that a report at 833 ps names,
+and the row read stays at 5 cycles where it can, because a sixth stage needs
+an eighth credit and a seventh skid entry to keep the hit rate.
 
 RTL freeze
 ----------

@@ -1,7 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
+index 8a86864..6238db6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -5,9 +5,10 @@
+@@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
  against a reference model written from the specification (Achernar-SWF
  specification) and the interface description (Achernar-SWF interface). It
  builds with ``verilator --binary --timing`` and runs in the simulator as well.
@@ -15,7 +16,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  Structure
  ---------
-@@ -53,6 +54,11 @@
+@@ -53,6 +54,11 @@ Every slot that the bench writes puts its picture on a list that the memory
  keeps for the whole run, because windows accepted before a swap still read the
  old picture. A read that is not wholly inside the tiles of one tile row of a
  listed picture is answered with SLVERR on every beat and fails the run.
@@ -26,8 +27,8 @@ diff --git a/tb/README.rst b/tb/README.rst
 +(see Slots of size 0 below).
  
  The first beat of a read comes a set round trip after its address handshake,
- 275 cycles (250 ns) unless the run sets a shorter one (see Round trips
-@@ -101,7 +107,12 @@
+ the DRAM round trip of the specification (Refill reads) at the applied period,
+@@ -103,7 +109,12 @@ from a random start state.
  Runs
  ----
  
@@ -41,35 +42,194 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -215,6 +226,15 @@
+@@ -219,6 +230,16 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
         new picture base. A second group of two other cameras that has to evict
         every line and then repeats with no read.
       - Victim choice, Pins and retire, Tag pipeline, Frame start
 +   * - ``+test=unset_slots +seed=13``
 +     - Windows of slots never swapped in after ``rst_n``, three alone from a
 +       cleared cache and five between windows of swapped slots of the same
-+       camera and of another camera. Every pixel must be byte 0 of the tile
-+       at address 0 as the memory returned it, with OKAY, then after a core
-+       reset with SLVERR and after another with DECERR. ``ID`` is read while
-+       the first window streams and in the first cycle after ``lite_rst_n``
-+       ends.
-+     - Unpadded pictures, Registers, Resets
++       camera and of another camera. Three windows of a slot committed with
++       size 0 at ``py`` 0, 29 and 48, and a swap of slot 4 while its window of
++       size 0 streams. Every pixel must be byte 0 of the tile at address 0 as
++       the memory returned it, with OKAY, then after a core reset with SLVERR
++       and after another with DECERR. ``ID`` is read while the first window
++       streams and in the first cycle after ``lite_rst_n`` ends.
++     - Unpadded pictures, Registers, Resets, Slots, commit and swap
  
  Figures
  -------
-@@ -402,6 +422,11 @@
- The sign-off bench check built the bench in about two minutes on an otherwise
- idle machine, beside the same check of the base.
+@@ -291,12 +312,12 @@ Run lengths
+ -----------
  
-+The ``unset_slots`` run is not in the table. On its own it takes 15 windows,
-+393 reads and 8,556 cycles, with or without ``+long``. The sign-off run that
-+chains it behind ``lite_reset`` takes 33 windows, 1,854 reads and 24,350
-+cycles.
+ Windows, reads and cycles follow from the seeds and the period alone. The table
+-gives them at the default period of 0.909 ns, from the sign-off bench check of
+-release 1.3 and from ``+long`` runs of the same bench. The processor times of
+-the runs, which vary by up to a factor of two from one pass to the next, are
+-kept with their spread in ``runs/bench_periods.rst``. The sign-off bench check
+-runs the twelve runs four at a time and notes when their times add up to more
+-than 40 s.
++gives them at the default period of 0.909 ns, and the cycles also at 0.833 ns,
++from sign-off bench checks of this bench at both periods and from ``+long``
++runs of it at 0.909 ns. The processor times of the runs, which vary by up to a
++factor of two from one pass to the next, are kept with their spread in
++``runs/bench_periods.rst``. The sign-off bench check runs the twelve runs four
++at a time and notes when their times add up to more than 40 s.
+ 
+ A run that reaches its cycle limit ends with a bench error. Each limit is 1.5
+ times the longest passing run of its name, rounded up to a thousand cycles,
+@@ -306,7 +327,9 @@ finishes, and a design that keeps reading but never completes its windows is
+ ended by the bench at about 1.5 times the run's own time. Sign-off's mutant
+ check gives each run a processor limit of its own, which was 15 to 59 s in
+ release 1.3, about 10 s and five times the run's time. A stall with no progress
+-ends after 20,000 cycles.
++ends after 20,000 cycles. At 0.833 ns a design at the four-camera budget of 612
++cycles a window would need about 117,000 cycles in the measured span of
++``cameras``, below its limit of 162,000.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -316,6 +339,7 @@ ends after 20,000 cycles.
+      - Windows
+      - Reads
+      - Cycles
++     - Cycles at 0.833 ns
+      - Cycles with ``+long``
+      - Cycle limit
+    * - ``workload``
+@@ -323,6 +347,7 @@ ends after 20,000 cycles.
+      - 24
+      - 173
+      - 12,676
++     - 12,976
+      - 12,676
+      - 21,000
+    * - ``cameras``
+@@ -330,6 +355,7 @@ ends after 20,000 cycles.
+      - 192
+      - 4,616
+      - 90,342
++     - 97,974
+      - 90,342
+      - 162,000
+    * - ``dram``
+@@ -337,6 +363,7 @@ ends after 20,000 cycles.
+      - 19
+      - 790
+      - 11,718
++     - 11,718
+      - 17,498
+      - 28,000
+    * - ``stalls``
+@@ -345,12 +372,14 @@ ends after 20,000 cycles.
+      - 508
+      - 14,132
+      - 14,132
++     - 14,132
+      - 23,000
+    * - ``swaps``
+      - 48, 128
+      - 23
+      - 2,046
+      - 25,026
++     - 25,026
+      - 26,690
+      - 41,000
+    * - ``registers``
+@@ -358,6 +387,7 @@ ends after 20,000 cycles.
+      - 7
+      - 514
+      - 17,478
++     - 17,478
+      - 21,394
+      - 34,000
+    * - ``core_reset``
+@@ -365,27 +395,23 @@ ends after 20,000 cycles.
+      - 17
+      - 1,409
+      - 24,674
++     - 24,674
+      - 35,414
+      - 57,000
+-   * - ``lite_reset``
+-     - 48
+-     - 18
+-     - 1,461
+-     - 15,816
+-     - 15,816
+-     - 24,000
+    * - ``edges``
+      - 48
+      - 54
+      - 1,548
+      - 24,906
+      - 24,906
++     - 24,906
+      - 38,000
+    * - ``protocol``
+      - 48
+      - 99
+      - 1,722
+      - 42,994
++     - 42,994
+      - 59,864
+      - 93,000
+    * - ``random``
+@@ -394,6 +420,7 @@ ends after 20,000 cycles.
+      - 1,146
+      - 18,142
+      - 18,142
++     - 18,142
+      - 28,000
+    * - ``capacity``
+      - 48
+@@ -401,19 +428,33 @@ ends after 20,000 cycles.
+      - 1,809
+      - 35,078
+      - 35,078
++     - 35,078
+      - 53,000
+-
+-The runs take 332,982 cycles in all, and 371,952 with ``+long``. The windows
+-below the picture at the end of ``edges`` (see Drain below the picture) add 9
+-windows and 3,426 cycles. Most of a run at the full round trip waits for tile
+-reads, which arrive at about 0.095 tiles a cycle against about 0.25 at 48
+-cycles, so such a run's length follows its misses more than its windows. A
+-window streams for at least 320 cycles, which bounds most runs at the 48-cycle
+-round trip. The ``cameras`` run keeps four runs of 24 blocks because fewer runs
+-move its figure. With two runs, the start of the first run, which the figure
+-counts from the end of the first window, weighs twice as much, and in the base
+-bench the figure read 561.0 although the second run alone took 528.1 cycles a
+-window.
++   * - ``lite_reset,unset_slots``
++     - 48
++     - 41
++     - 1,986
++     - 28,548
++     - 28,548
++     - 28,548
++     - 44,000
 +
++The runs take 345,714 cycles in all at 0.909 ns, 353,646 at 0.833 ns and
++384,684 with ``+long``. The windows below the picture at the end of ``edges``
++(see Drain below the picture) add 9 windows and 3,426 cycles. Most of a run at
++the full round trip waits for tile reads, which arrive at about 0.095 tiles a
++cycle against about 0.25 at 48 cycles, so such a run's length follows its
++misses more than its windows. A window streams for at least 320 cycles, which
++bounds most runs at the 48-cycle round trip. The ``cameras`` run keeps four
++runs of 24 blocks because fewer runs move its figure. With two runs, the start
++of the first run, which the figure counts from the end of the first window,
++weighs twice as much, and in the base bench the figure read 561.0 although the
++second run alone took 528.1 cycles a window.
++
++The table holds ``unset_slots`` as sign-off runs it, behind ``lite_reset``. On
++its own it takes 23 windows, 525 reads and 12,758 cycles at either period, with
++or without ``+long``, against a limit of 20,000, and ``lite_reset`` alone takes
++15,816 cycles against 24,000.
+ 
  Edge tile in lane 4
  -------------------
- 
-@@ -540,6 +565,30 @@
+@@ -553,6 +594,57 @@ first group again until the way is filled. The ways that still hold a line
  are taken first, highest first, which needs one such reset where the order 0
  to 7 needed three.
  
@@ -77,7 +237,8 @@ diff --git a/tb/README.rst b/tb/README.rst
 +---------------
 +
 +A slot that has not been swapped in since ``rst_n`` holds 0 in every active
-+register. Its windows all lie at ``px = 0`` and ``py = 24``, every lookup
++register. Its homography is 0, so ``nx = ny = 0`` and ``xw = yw = 0`` for every
++block, and its windows all lie at ``px = 0`` and ``py = 24``. Every lookup
 +clamps to tile (8, 8), and the block reads the 64 bytes at address 0 in one
 +read of 4 beats and shows byte 0 of them in every pixel. The line carries the
 +tag of tile (8, 8) of the slot's reference index, so a frame start of the
@@ -92,6 +253,32 @@ diff --git a/tb/README.rst b/tb/README.rst
 +bytes, and fails as a bench setup error unless each error response was given
 +to some read.
 +
++No block position moves the window of a slot never swapped in, so the other
++rows of the clamp (``py`` from 0 to 48) need a homography. The run commits
++slot 6 with only its parameters written, the identity shifted by (-16, -43)
++pixels, and ``WIDTH``, ``HEIGHT``, ``BASE`` and ``PITCH`` left at 0. Blocks
++(5, 0), (6, 1) and (7, 2) then give ``py = 32 by - 3`` clamped to 0, 29 and
++48, all at ``px = 0``, with a window of slot 7 (never swapped in) between
++them. The window at 29 covers 11 tile rows and starts at row 5 of its first
++tile. The interface sets no ``WIDTH`` below 128 or ``HEIGHT`` below 80, so
++these windows go beyond what it promises. We keep them because the revision
++acts on the active width and height alone, and the clamp rule of the
++unpadded pictures gives the same pixel. The run fails as a bench setup error
++when the model does not place the three windows at these rows or one of them
++is not checked. Every pixel of such a window is the same byte, so the ports
++show its content but not its row.
++
++A swap can also land while a window of size 0 streams. With ``win_ready``
++high in half the cycles, the run takes a window of slot 4 of size 0, and
++after its first beat writes slot 4 with a 1920 x 1080 picture, commits it
++and presents a frame start of slot 4, then a window of slot 5 (a missed
++swap) and another of slot 4. ``COMMIT`` and ``STATUS`` are read 8 cycles
++after the frame start is taken and must show the swap, and the run fails as
++a bench setup error when the streaming window has already ended by then. In
++the sign-off run the read returned at beat 113 of 320. The streaming window
++must stay of size 0 to its last beat, and both windows of slot 4 behind it
++show the new picture.
++
 +The read of ``ID`` after ``lite_rst_n`` is presented after the second
 +``lite_clk`` edge that sees the port high, while ``s_axil_arready`` is still
 +low, and the run checks this against its copy of the synchronizer. The
@@ -100,7 +287,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  Readings of the interface
  -------------------------
  
-@@ -552,10 +601,6 @@
+@@ -565,10 +657,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
    after the last swap of its camera has been seen;
  - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
    changed them;
@@ -112,9 +299,10 @@ diff --git a/tb/README.rst b/tb/README.rst
    can start on its ID at the same edge.
  
 diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
+index 96895e8..2e18ec9 100644
 --- a/tb/swf_dram_model.sv
 +++ b/tb/swf_dram_model.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,7 @@ module swf_dram_model (
      input  wire [9:0]    rlast_error_per_mille,
      input  wire [9:0]    stray_per_mille,
      input  wire          stray_request,       // send one stray beat as soon as the channel is free
@@ -122,7 +310,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
      input  wire [31:0]   seed,
  
      // READ ADDRESS
-@@ -40,6 +41,7 @@
+@@ -40,6 +41,7 @@ module swf_dram_model (
      output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
      output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
      output int unsigned  reordered_reads,      // reads started ahead of an older one
@@ -130,7 +318,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
      output int unsigned  arready_gaps,
      output int unsigned  rvalid_gaps,
      output int unsigned  protocol_errors
-@@ -55,6 +57,7 @@
+@@ -55,6 +57,7 @@ module swf_dram_model (
      longint       first_cycle [16];
      longint       issue_order [16];
      logic         outside [16];                // read not inside a stored picture, answered with SLVERR
@@ -138,7 +326,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
      longint       cycle;
      longint       issued;
      int           current;                     // read being returned when beats do not interleave
-@@ -149,6 +152,7 @@
+@@ -149,6 +152,7 @@ module swf_dram_model (
          logic next_arready;
          logic stray_now;
          logic read_outside;
@@ -146,7 +334,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
  
          if (cycle == 0) begin
              random_state = (seed == 0) ? 32'h1 : seed;
-@@ -191,7 +195,8 @@
+@@ -191,7 +195,8 @@ module swf_dram_model (
                  if ({1'b0, araddr[11:0]} + 13'(16 * (int'(arlen) + 1)) > 13'h1000) begin
                      protocol_error($sformatf("read at %h of %0d beats crosses 4 KB", araddr, arlen + 1));
                  end
@@ -156,7 +344,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
                  if (read_outside) begin
                      protocol_error($sformatf("read at %h of %0d beats on ID %0d lies outside every stored picture",
                                               araddr, arlen + 1, arid));
-@@ -204,11 +209,15 @@
+@@ -204,11 +209,15 @@ module swf_dram_model (
                      beats[arid] = int'(arlen) + 1;
                      sent[arid] = 0;
                      outside[arid] = read_outside;
@@ -172,7 +360,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
                      if (outstanding > 16) begin
                          protocol_error("more than 16 reads outstanding");
                      end
-@@ -296,6 +305,10 @@
+@@ -296,6 +305,10 @@ module swf_dram_model (
                          if (outside[choice]) begin
                              rresp <= RESP_SLVERR;
                              error_on_channel = 1'b1;
@@ -183,7 +371,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
                          end else if (chance_per_mille(int'(error_per_mille))) begin
                              rresp <= (next_random() % 2 == 0) ? 2'b10 : 2'b11;
                              error_on_channel = 1'b1;
-@@ -322,6 +335,7 @@
+@@ -322,6 +335,7 @@ module swf_dram_model (
          error_beats = 0;
          stray_beats = 0;
          reordered_reads = 0;
@@ -191,7 +379,7 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
          arready_gaps = 0;
          rvalid_gaps = 0;
          protocol_errors = 0;
-@@ -342,6 +356,7 @@
+@@ -342,6 +356,7 @@ module swf_dram_model (
              first_cycle[i] = 0;
              issue_order[i] = 0;
              outside[i] = 1'b0;
@@ -200,9 +388,10 @@ diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
      end
  
 diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
+index 29bafa3..fddc6fb 100644
 --- a/tb/swf_ref_model.sv
 +++ b/tb/swf_ref_model.sv
-@@ -30,6 +30,7 @@
+@@ -30,6 +30,7 @@ package swf_ref_model;
          logic [19:0]        pitch;
          logic [11:0]        width;
          logic [11:0]        height;
@@ -210,7 +399,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
      } window_t;
  
      // Reference picture as firmware stores it, without padding.
-@@ -52,7 +53,7 @@
+@@ -52,7 +53,7 @@ package swf_ref_model;
      localparam logic [11:0] ADDR_ERROR_COUNT  = 12'h010;
      localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h014;
      localparam logic [11:0] ADDR_LOOK_PEAK    = 12'h018;
@@ -219,7 +408,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
  
      localparam logic [1:0] RESP_OKAY   = 2'b00;
      localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -63,8 +64,14 @@
+@@ -63,8 +64,14 @@ package swf_ref_model;
  
      // CONTENT-ADDRESSED MEMORY
  
@@ -234,7 +423,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
          mixed = {24'b0, address} * 64'h9E37_79B9_7F4A_7C15;
          mixed = mixed ^ (mixed >> 29);
          mixed = mixed * 64'hBF58_476D_1CE4_E5B9;
-@@ -79,6 +86,12 @@
+@@ -79,6 +86,12 @@ package swf_ref_model;
          return beat;
      endfunction
  
@@ -247,7 +436,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
      // STORED PICTURES
      // Every picture that firmware has placed in memory during the run. Older
      // pictures stay, because windows accepted before a swap still read them.
-@@ -117,6 +130,18 @@
+@@ -117,6 +130,18 @@ package swf_ref_model;
          return 1'b0;
      endfunction
  
@@ -266,7 +455,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
      // HOMOGRAPHY
  
      function automatic logic signed [15:0] round_saturate(longint numerator, longint denominator);
-@@ -198,6 +223,7 @@
+@@ -198,6 +223,7 @@ package swf_ref_model;
          window.pitch = {slot.pitch, 6'b0};
          window.width = {slot.width, 3'b0};
          window.height = {slot.height, 3'b0};
@@ -274,7 +463,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
          return window;
      endfunction
  
-@@ -255,12 +281,15 @@
+@@ -255,12 +281,15 @@ package swf_ref_model;
          longint offset;
          longint tx;
          longint ty;
@@ -293,7 +482,7 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
          tx = offset / 64 + 8;
          return offset % 64 == 0
              && tx >= clamp_tile_x(window, first_tile_x(window)) && tx <= clamp_tile_x(window, last_tile_x(window))
-@@ -301,14 +330,21 @@
+@@ -301,14 +330,21 @@ package swf_ref_model;
          return window.base + 40'(ty - 8) * 40'(window.pitch) + 40'(64 * (tx - 8));
      endfunction
  
@@ -316,9 +505,10 @@ diff --git a/tb/swf_ref_model.sv b/tb/swf_ref_model.sv
          return data;
      endfunction
 diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
+index 30b33b8..e4e71b5 100644
 --- a/tb/swf_tb.sv
 +++ b/tb/swf_tb.sv
-@@ -122,6 +122,7 @@
+@@ -122,6 +122,7 @@ module swf_tb;
      logic [9:0]  rlast_error_per_mille;
      logic [9:0]  stray_per_mille;
      logic        stray_request;
@@ -326,7 +516,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
      logic [31:0] dram_seed;
      int unsigned reads_total;
      int unsigned reads_outstanding;
-@@ -129,6 +130,7 @@
+@@ -129,6 +130,7 @@ module swf_tb;
      int unsigned error_beats;
      int unsigned stray_beats;
      int unsigned reordered_reads;
@@ -334,7 +524,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
      int unsigned arready_gaps;
      int unsigned rvalid_gaps;
      int unsigned dram_protocol_errors;
-@@ -145,6 +147,7 @@
+@@ -145,6 +147,7 @@ module swf_tb;
          .rlast_error_per_mille (rlast_error_per_mille),
          .stray_per_mille       (stray_per_mille),
          .stray_request         (stray_request),
@@ -342,7 +532,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
          .seed                  (dram_seed),
          .arvalid               (m_axi_arvalid),
          .arready               (m_axi_arready),
-@@ -165,6 +168,7 @@
+@@ -165,6 +168,7 @@ module swf_tb;
          .error_beats           (error_beats),
          .stray_beats           (stray_beats),
          .reordered_reads       (reordered_reads),
@@ -350,7 +540,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
          .arready_gaps          (arready_gaps),
          .rvalid_gaps           (rvalid_gaps),
          .protocol_errors       (dram_protocol_errors)
-@@ -398,6 +402,10 @@
+@@ -419,6 +423,10 @@ module swf_tb;
          logic [31:0] reserved;
          if (req_valid && req_ready && core_armed && core_live) begin
              window = model.accept(presented);
@@ -361,10 +551,96 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
              place_lines(window, presented.frame_start);
              expected.push_back(window);
              requests_accepted++;
-@@ -2409,19 +2417,164 @@
+@@ -2432,6 +2440,172 @@ module swf_tb;
          check_core_registers();
      endtask
  
++    // A slot never swapped in warps every block to (0, 0), so its windows all
++    // sit at py = 24. Other rows of the clamp (0 to 48) need a homography with
++    // the size, base and pitch left at 0, which firmware can commit.
++    function automatic slot_t size_zero_slot(int shift_x, int shift_y);
++        slot_t slot;
++        slot = '0;
++        slot.h[0] = 32'h0001_0000;
++        slot.h[4] = 32'h0001_0000;
++        slot.h[2] = 32'(shift_x * 65536);
++        slot.h[5] = 32'(shift_y * 65536);
++        return slot;
++    endfunction
++
++    task automatic size_zero_rows();
++        slot_t    slot;
++        request_t request;
++        int       first;
++        int       rows [3];
++        window_t  window;
++
++        // py = 32 by - 3 before the clamp, px = 32 bx before it
++        slot = size_zero_slot(-16, -43);
++        rows = '{0, 29, 48};
++        write_slot(6, slot);
++        commit(8'h40);
++        first = model.accepted;
++        for (int by = 0; by < 3; by++) begin
++            request = '{block_x: 8'(5 + by), block_y: 8'(by), ref_index: 3'd6, frame_start: by == 0};
++            window = place(slot, request, 0);
++            if (window.px != 0 || int'(window.py) != rows[by]) begin
++                fail($sformatf("bench setup: window of size 0 at px %0d, py %0d, meant for py %0d", window.px,
++                               window.py, rows[by]));
++            end
++            push_request(6, 5 + by, by, by == 0);
++            if (by == 1) begin
++                push_request(7, 6, 1);
++            end
++        end
++        wait_quiet();
++        check_core_registers();
++        for (int number = first; number < first + 4; number++) begin
++            if (!window_last_beat.exists(number)) begin
++                fail($sformatf("bench setup: window %0d of size 0 was not checked", number));
++            end
++        end
++    endtask
++
++    // Slot 4 is written, committed and swapped in while a window that it
++    // placed with size 0 streams. COMMIT and STATUS show the swap before that
++    // window's last beat, and the windows behind it use the new picture.
++    task automatic swap_under_size_zero_window();
++        int number;
++        int started;
++
++        reg_write(ADDR_STATUS, 32'h0000_0030);
++        wait_cycles(8);
++        reg_check(ADDR_STATUS);
++
++        win_ready_percent = 50;
++        number = model.accepted;
++        started = windows_started;
++        push_request(4, 20, 12);
++        while (windows_started == started) begin
++            @(posedge clk);
++        end
++        write_slot(4, make_slot(3, slot_base(4), 1920, 1080));
++        commit(8'h10);
++        push_request(4, 21, 12, 1'b1);
++        push_request(5, 21, 12);
++        push_request(4, 22, 12);
++        while (model.accepted <= number + 1) begin
++            @(posedge clk);
++        end
++        wait_cycles(8);
++        reg_check(ADDR_COMMIT);
++        reg_check(ADDR_STATUS);
++        if (window_last_beat.exists(number)) begin
++            fail($sformatf("bench setup: window %0d of size 0 ended before the swap of slot 4 was read back",
++                           number));
++        end
++        $display("unset_slots: swap of slot 4 read back at beat %0d of window %0d", beat_index, number);
++        win_ready_percent = 100;
++        wait_quiet();
++        check_core_registers();
++    endtask
++
 +    // TEST: SLOTS NEVER SWAPPED IN
 +    // After rst_n every active copy is 0, so each pixel of such a slot's
 +    // window is byte 0 of the tile at address 0. The memory's answer to that
@@ -418,6 +694,10 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
 +        wait_quiet();
 +        check_core_registers();
 +
++        // other rows of the clamp, and a swap under a streaming window
++        size_zero_rows();
++        swap_under_size_zero_window();
++
 +        // the tile at address 0 answered with SLVERR, then DECERR
 +        error_response = '{RESP_SLVERR, 2'b11};
 +        for (int i = 0; i < 2; i++) begin
@@ -441,6 +721,21 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
 +        $display("unset_slots: %0d reads of the tile at address 0", base_tile_reads);
 +    endtask
 +
+     // CYCLE LIMITS
+     // A run ends with an error at its limit, half as long again as its longest passing
+     // run, so that a design that keeps reading but never finishes is ended by the bench.
+@@ -2449,6 +2623,8 @@ module swf_tb;
+             "protocol":   return 93000;
+             "random":     return 28000;
+             "capacity":   return 53000;
++            "unset_slots": return 20000;
++            "lite_reset,unset_slots": return 43000;
+             default: begin
+                 $display("BENCH ERROR: no cycle limit for run %s", name);
+                 return 0;
+@@ -2457,18 +2633,87 @@ module swf_tb;
+     endfunction
+ 
      // RUN
 +    // Sign-off takes twelve runs at most, so one run can chain tests, each with
 +    // its own seed (+test=lite_reset,unset_slots +seed=8,13). A later test
@@ -492,7 +787,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
 +        stray_per_mille = 10'd0;
 +        stray_request = 1'b0;
 +        base_tile_response = RESP_OKAY;
-+        round_trip = 275;
++        round_trip = round_trip_cycles();
 +    endtask
 +
 +    task automatic run_test(input string name);
@@ -533,7 +828,7 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
  
          errors = 0;
          cycle = 0;
-@@ -2443,21 +2596,8 @@
+@@ -2490,21 +2735,8 @@ module swf_tb;
          scan_en = 1'b0;
          scan_mode = 1'b0;
          scan_in = '0;
@@ -552,11 +847,11 @@ diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
 -        stray_request = 1'b0;
 +        default_settings();
          dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
--        round_trip = 275;
+-        round_trip = round_trip_cycles();
          core_sync1 = 1'b1;
          core_sync2 = 1'b1;
          core_sync3 = 1'b1;
-@@ -2515,22 +2655,14 @@
+@@ -2562,22 +2794,14 @@ module swf_tb;
          lite_rst_n = 1'b1;
          repeat (4) @(posedge lite_clk);
  

@@ -181,6 +181,27 @@ module swf_tb;
     longint      cycle_limit;
     bit          long_run;             // +long: the round trips and register pace of make sim
 
+    // ROUND TRIP AND WINDOW BUDGET
+    // Both are times, so their cycle counts follow the period that the run applies.
+    localparam longint ROUND_TRIP_PS = 250_000;
+    localparam longint CAMERA_WINDOWS_PER_SECOND = 1_958_400;
+
+    function automatic longint clock_period_ps();
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            period = 0.909;
+        end
+        return longint'(period * 1000.0 + 0.5);
+    endfunction
+
+    function automatic int unsigned round_trip_cycles();
+        return int'((ROUND_TRIP_PS + clock_period_ps() / 2) / clock_period_ps());
+    endfunction
+
+    function automatic longint window_budget_cycles();
+        return 64'd1_000_000_000_000 / (CAMERA_WINDOWS_PER_SECOND * clock_period_ps());
+    endfunction
+
     // PARAMETER SETS
     localparam int SET_COUNT = 12;
     logic [31:0] homography_words [0:8*SET_COUNT+7];
@@ -1093,10 +1114,12 @@ module swf_tb;
         cycles = window_last_beat[count - 1] - window_last_beat[0];
         read_look_peak(peak);
         $display("FIGURE camera_cycles_per_window %s", cycles_text(cycles, count - 1));
+        $display("FIGURE camera_round_trip_cycles %0d", round_trip);
         $display("FIGURE lookahead_occupancy %0d", peak);
         $display("reads %0d, peak outstanding %0d", reads_total, peak_outstanding);
-        if (cycles > longint'(561 * (count - 1))) begin
-            fail($sformatf("four cameras took %0d cycles for %0d windows", cycles, count - 1));
+        if (cycles > window_budget_cycles() * (count - 1)) begin
+            fail($sformatf("four cameras took %0d cycles for %0d windows, over %0d a window",
+                           cycles, count - 1, window_budget_cycles()));
         end
         check_core_registers();
     endtask
@@ -2147,6 +2170,30 @@ module swf_tb;
         check_core_registers();
     endtask
 
+    // CYCLE LIMITS
+    // A run ends with an error at its limit, half as long again as its longest passing
+    // run, so that a design that keeps reading but never finishes is ended by the bench.
+    function automatic longint case_cycle_limit(input string name);
+        case (name)
+            "workload":   return 21000;
+            "cameras":    return 162000;
+            "dram":       return 28000;
+            "stalls":     return 23000;
+            "swaps":      return 41000;
+            "registers":  return 34000;
+            "core_reset": return 57000;
+            "lite_reset": return 24000;
+            "edges":      return 38000;
+            "protocol":   return 93000;
+            "random":     return 28000;
+            "capacity":   return 53000;
+            default: begin
+                $display("BENCH ERROR: no cycle limit for run %s", name);
+                return 0;
+            end
+        endcase
+    endfunction
+
     // RUN
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -2163,7 +2210,7 @@ module swf_tb;
 
         errors = 0;
         cycle = 0;
-        cycle_limit = 400000;
+        cycle_limit = case_cycle_limit(test_name);
         rst_n = 1'b0;
         lite_rst_n = 1'b0;
         req_valid = 1'b0;
@@ -2195,7 +2242,7 @@ module swf_tb;
         stray_per_mille = 10'd0;
         stray_request = 1'b0;
         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
-        round_trip = 275;
+        round_trip = round_trip_cycles();
         core_sync1 = 1'b1;
         core_sync2 = 1'b1;
         core_sync3 = 1'b1;
