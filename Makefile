@@ -223,6 +223,87 @@ metal-views metal-update-views metal-check-views metal-check-pin-order:
 	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VIEWS_VARIABLES) CHECKS_DIR=build/checks_metal \
 	    PIN_ORDER_LEF=views/metal/swf_top.lef
 
+# FUNCTION CHECKS OF THE THREE LEVELS
+# The bench, its gate-level runs, coverage and mutants of every level, each in its own folder.
+# Each run renews its checks' figures in runs/signoff.csv.
+FUNCTION_CHECKS := lock,design,bench,gatesim,coverage,mutants
+FUNCTION_CORES ?= 5
+
+.PHONY: function-checks function-base function-eco function-metal bench-times bench-times-table
+
+function-checks: function-base function-eco function-metal
+
+function-base: final
+	signoff run signoff/swf.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --record \
+	    --out build/signoff/function_base
+
+function-eco: eco-built
+	signoff run signoff/swf_eco.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --record \
+	    --out build/signoff/function_eco
+
+function-metal: eco-built
+	$(MAKE) metal
+	signoff run signoff/swf_metal.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --record \
+	    --out build/signoff/function_metal
+
+# BENCH AT TWO PERIODS
+# The revision's bench is timed at its own period and at 833 ps. The 833 ps runs use a stand-in
+# configuration that differs from the revision's only in the two clock periods and the
+# four-camera budget. Each period gets three bench checks and one gate-level check, the first
+# at 909 ps being the revision's function checks above (make function-metal, which may run
+# beside this), whose mutant check also gives each run's processor limit.
+BENCH_TIMES := build/bench_times
+STAND_IN := $(BENCH_TIMES)/swf_metal_833
+
+$(STAND_IN).toml: signoff/swf_metal.toml signoff/swf_metal.limits.toml eco/metal_design.json
+	@mkdir -p $(@D)
+	sed -e 's/^period_ns = 0.909$$/period_ns = 0.833/' -e 's/^period_ns = 1.818$$/period_ns = 1.666/' \
+	    -e 's/^max = 561$$/max = 612/' signoff/swf_metal.limits.toml > $(STAND_IN).limits.toml
+	sed -e 's/_ns": 0.909/_ns": 0.833/' -e 's/_ns": 1.818/_ns": 1.666/' eco/metal_design.json > $(STAND_IN).json
+	sed -e 's|"signoff/swf_metal.limits.toml"|"$(STAND_IN).limits.toml"|' \
+	    -e 's|^design = "eco/metal_design.json"$$|design = "$(STAND_IN).json"|' signoff/swf_metal.toml > $@.new
+	test "$$(grep -c -e '^period_ns = 0.833$$' -e '^period_ns = 1.666$$' -e '^max = 612$$' $(STAND_IN).limits.toml)" = 3
+	test "$$(grep -c -e '_ns": 0.833' -e '_ns": 1.666' $(STAND_IN).json)" = 4
+	test "$$(grep -c -e '$(STAND_IN)' $@.new)" = 2
+	mv $@.new $@
+
+bench-times: $(STAND_IN).toml metal-sources
+	for pass in 1 2 3; do \
+	    checks=$$(test $$pass = 1 && echo design,bench,gatesim || echo design,bench); \
+	    signoff run $(STAND_IN).toml --only $$checks -j $(FUNCTION_CORES) --out $(BENCH_TIMES)/833_$$pass || exit 1; \
+	    test $$pass = 1 || signoff run signoff/swf_metal.toml --only design,bench -j $(FUNCTION_CORES) \
+	        --out $(BENCH_TIMES)/909_$$pass || exit 1; \
+	done
+	$(MAKE) bench-times-table
+
+# The limits count the longest passing run of each name, also with +long and on the other
+# levels' benches, whose function checks must have run. The table fails unless every limit in
+# the revision's bench follows from these runs.
+BENCH_LONG := metal_909=build/signoff/function_metal metal_833=$(BENCH_TIMES)/833_1 \
+              base=build/signoff/function_base eco=build/signoff/function_eco
+
+bench-times-table:
+	for level in function_base function_eco function_metal; do \
+	    test -f build/signoff/$$level/mutants/mutants.csv || \
+	        { echo "bench-times: run make function-checks first" >&2; exit 1; }; \
+	done
+	for entry in $(BENCH_LONG); do \
+	    mkdir -p $(BENCH_TIMES)/long_$${entry%%=*}; \
+	    for command in $${entry#*=}/bench/run.*.log.cmd; do \
+	        sh -c "$$(cat $$command) +long" > $(BENCH_TIMES)/long_$${entry%%=*}/$$(basename $$command .cmd) 2>&1 || exit 1; \
+	    done; \
+	done
+	python3 scripts/bench_times.py --bench $(METAL_BUILD)/src/tb/swf_tb.sv --mutants build/signoff/function_metal \
+	    --period 909 build/signoff/function_metal $(BENCH_TIMES)/909_2 $(BENCH_TIMES)/909_3 \
+	    --period 833 $(BENCH_TIMES)/833_1 $(BENCH_TIMES)/833_2 $(BENCH_TIMES)/833_3 \
+	    --long $(BENCH_TIMES)/long_metal_909 $(BENCH_TIMES)/long_metal_833 \
+	    --also build/signoff/function_base/bench build/signoff/function_eco/bench \
+	        $(BENCH_TIMES)/long_base $(BENCH_TIMES)/long_eco | tee $(BENCH_TIMES)/table.txt.new
+	mv $(BENCH_TIMES)/table.txt.new $(BENCH_TIMES)/table.txt
+
+# SPEED GRADE STUDY
+include flow/speed_study.mk
+
 clean:
 	rm -rf $(BUILD)
 
