@@ -319,3 +319,83 @@ The plan also corrected one fact: the change stage prints only a count of
 spares for each group, so the revision reads the free families from the
 database. The row-address group had no inverter and no XOR2 left.
 
+
+Faster speed grade
+------------------
+
+The plan of the faster speed grade (specification, Faster speed grade) was
+reviewed in the same way and gave DR-30 to DR-34. Step 1, the bench at any
+period and the study, covers DR-33 and DR-34 and measures DR-31. DR-30 to
+DR-32 are covered in step 2 by the layout of ``swf_fast``, which is not built
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - A sixth row-read stage for timing. The sequencer holds 7 credits in a
+       3-bit count and the aligner 6 skid entries, both sized for 5 cycles,
+       so the loop issues 7 beats in 8 cycles and a hit window takes about
+       366 cycles against 320.
+     - serious
+     - The row read stays at 5 cycles where it can. A sixth stage comes with
+       an eighth credit (a 4-bit count) and a seventh skid entry, weighed in
+       area.
+     - step 2: the locked ``workload`` and ``stalls`` runs at 833 ps on
+       ``swf_fast`` and the project's row-read depth check; not run yet
+   * - DR-31
+     - The base started at 56.0% in 249.075 x 166.050 um. The revision's
+       function adds about 1,230 cells and timing work adds more, so a fresh
+       netlist starts above 56% in that outline, outside the floorplan
+       check's window.
+     - serious
+     - 56% stays. The outline of ``swf_fast`` is set, 3:2, from its own
+       netlist at RTL freeze, with its die area goal added then, and the
+       pins keep their edges and order. Each timing change is weighed in
+       area.
+     - the study's synthesis at 833 ps: 56.68% in the base outline, 56% in
+       250.695 x 167.130 um (``runs/speed_study.rst``); the floorplan check
+       and die goal of ``swf_fast`` in step 2
+   * - DR-32
+     - ``constraints/swf_func.sdc`` sets 909 ps for every level. Editing it
+       resynthesizes ``swf_eco`` and ``swf_metal`` at 833 ps and breaks their
+       byte-for-byte rebuilds, and leaving it times ``swf_fast`` at 909 ps.
+     - serious
+     - The period becomes a value that each level sets, and ``swf_fast`` gets
+       modes of its own. Step 1 leaves the SDC as it is and makes the
+       study's 833 ps copy in the build folder.
+     - step 2: a clean build of all four levels, with the released DEFs
+       equal to release 1.3's; not run yet
+   * - DR-33
+     - At 833 ps the four-camera run takes 300-cycle round trips, and a design
+       at its 612-cycle budget needs about 117,000 cycles in the measured
+       span alone. A cycle limit chosen at 909 ps may end a correct run, or
+       let a stalled one run into sign-off's own time limit.
+     - serious
+     - The round trip and the budget are times in the bench. All twelve runs
+       are timed on the revision's RTL and final netlist at 909 and 833 ps,
+       and each run's cycle limit is set from them.
+     - ``make bench-times`` (``runs/bench_periods.rst``): the twelve runs on
+       the RTL and the final netlist at both periods, with the limits set
+       from them; in the function checks the limit ended two mutants of
+       ``swf`` and one of ``swf_eco`` in ``workload`` with the bench's own
+       message; pass
+   * - DR-34
+     - For width 0 the evaluator places ``px`` in [0, W], so ``px`` is
+       always 0, and counts of 13, 14 and 15 west columns give the same
+       reads and pixels at every row. A test of other columns or counts
+       cannot tell them apart.
+     - minor
+     - The specification states why the three counts are equal. The size-0
+       cases gain other rows and a swap of the slot while its window
+       streams, not other columns.
+     - specification, Slots of size 0; ``unset_slots`` at ``py`` 0, 24, 29
+       and 48 and a swap of slot 4 while its size-0 window streams, every
+       pixel against the model; passes on ``swf_metal``, and every size-0
+       window fails on the RTL of ``swf_eco``

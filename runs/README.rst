@@ -189,6 +189,12 @@ Records
    * - ``release.rst``
      - releases 1.3, 1.2, 1.1 and 1.0: the clean-checkout builds of the
        levels, the release bars, and the shorter bench runs of 1.2
+   * - ``bench_periods.rst``
+     - the bench at 909 and 833 ps: the round trip and budget as times, the
+       runs timed on the RTL and the final netlist, and their cycle limits
+   * - ``speed_study.rst``
+     - what the 1.2 GHz speed grade must fix: timing of the revision's layout
+       at 833 ps, its synthesis and outline at 833 ps, and its four-camera run
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``
@@ -211,3 +217,6 @@ three levels' function checks, whose bench check took longest on
 ``swf_metal`` (862 s). A release run of ``swf_metal`` on seven threads went
 on beside it on this machine, so the figure is high by an amount that we did
 not measure, and it lies above the aim of 20 minutes.
+
+The CI run on the landing of commit 0bd9f06, which holds release 1.3's
+records, passed in 1,281 s (21 min 21 s), also above the aim.

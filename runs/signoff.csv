@@ -1,5 +1,6 @@
 name,figure,value
 swf,bench_camera_cycles_per_window,543.21
+swf,bench_camera_round_trip_cycles,275
 swf,bench_cycles_per_window,320
 swf,bench_lookahead_occupancy,3
 swf,cell_area_um2,11345.6
@@ -17,6 +18,7 @@ swf,synth_cells,44084
 swf,timed_endpoints,83194
 swf,wire_length_um,575619
 swf_eco,bench_camera_cycles_per_window,453.23
+swf_eco,bench_camera_round_trip_cycles,275
 swf_eco,bench_cycles_per_window,320
 swf_eco,bench_lookahead_occupancy,6
 swf_eco,cell_area_um2,11606.3
@@ -34,6 +36,7 @@ swf_eco,synth_cells,45313
 swf_eco,timed_endpoints,84562
 swf_eco,wire_length_um,595450
 swf_metal,bench_camera_cycles_per_window,453.23
+swf_metal,bench_camera_round_trip_cycles,275
 swf_metal,bench_cycles_per_window,320
 swf_metal,bench_lookahead_occupancy,6
 swf_metal,cell_area_um2,11606.3
