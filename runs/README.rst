@@ -220,3 +220,5 @@ not measure, and it lies above the aim of 20 minutes.
 
 The CI run on the landing of commit 0bd9f06, which holds release 1.3's
 records, passed in 1,281 s (21 min 21 s), also above the aim.
+A run of ``.ci/run`` with an empty ``HOME`` in a clean clone of commit
+99ec820, alone on this machine, passed in 1,206 s (20 min 6 s).
