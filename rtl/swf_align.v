@@ -195,7 +195,9 @@ module swf_align (
 
     // OUTPUTS
     assign credit_return = transfer;
-    assign win_valid = output_valid;
+    // win_valid is gated by the reset, so that it is low from the edge at
+    // which the reset takes effect.
+    assign win_valid = output_valid & rst_n;
     assign win_data = output_data;
     assign win_last = output_last;
     assign window_count = completed_windows;

@@ -25,8 +25,10 @@ module swf_hset (
 
     // TOGGLE DETECTION
     // The seen copies follow the toggles in every cycle, also in either
-    // reset, so that no change is reported when a reset ends.
+    // reset, so that no change is reported when a reset ends. Commits seen
+    // while the core alone is in reset are held and applied when it ends.
     reg [7:0] commit_seen;
+    reg [7:0] commit_held;
     reg       status_clear_seen;
 
     always @(posedge clk) begin
@@ -34,7 +36,17 @@ module swf_hset (
         status_clear_seen <= status_clear_toggle;
     end
 
-    wire [7:0] commit_change = (commit_toggle ^ commit_seen) & {8{~lite_in_reset}};
+    wire [7:0] commit_toggled = commit_toggle ^ commit_seen;
+
+    always @(posedge clk) begin
+        if (rst_n || lite_in_reset) begin
+            commit_held <= 8'd0;
+        end else begin
+            commit_held <= commit_held | commit_toggled;
+        end
+    end
+
+    wire [7:0] commit_change = (commit_toggled | commit_held) & {8{~lite_in_reset}};
     wire       status_clear_change = (status_clear_toggle ^ status_clear_seen) & ~lite_in_reset;
 
     assign status_clear = status_clear_mask & {18{status_clear_change}};

@@ -60,6 +60,19 @@ module swf_pred (
         end
     endfunction
 
+    // The older of two unpinned ways, as {unpinned, key, way}, the first on a tie.
+    function [10:0] older_entry;
+        input [10:0] first;
+        input [10:0] second;
+        begin
+            if (first[10] & (~second[10] | (first[9:3] <= second[9:3]))) begin
+                older_entry = first;
+            end else begin
+                older_entry = second;
+            end
+        end
+    endfunction
+
     // DECLARATIONS
     reg  [1:0]   state;
     reg          window_open;
@@ -121,7 +134,6 @@ module swf_pred (
     reg  [7:0]   p3_clear;
     reg  [14:0]  p3_tag;
 
-    reg  [2:0]   round_robin;
     reg  [13:0]  fill_count;
     reg  [5:0]   retire_count;
 
@@ -137,6 +149,7 @@ module swf_pred (
 
     wire [511:0]  pinned_flags;
     wire [3071:0] line_seqs;
+    wire [191:0]  victim_hints;
 
     // WINDOW ACCEPT
     wire         accept = window_valid & window_ready;
@@ -362,6 +375,7 @@ module swf_pred (
     wire [119:0] way_tags;
 
     genvar way;
+    genvar other;
     generate
         for (way = 0; way < 8; way = way + 1) begin : g_way
             wire [15:0] stored = tag_words[16 * way +: 16];
@@ -390,16 +404,19 @@ module swf_pred (
 
     assign all_pinned = &pinned_now;
 
-    // Round-robin choice on the early pin mask
-    wire [2:0]   pointer = round_robin + {2'd0, p2_valid & p2_walk & p2_miss};
+    // Victim hint of the set
+    // The scrubber names the oldest unpinned way of each set it visits. A
+    // miss takes that way, or the next unpinned way after it when a pin has
+    // taken it since the visit.
+    wire [2:0]   p1_hint = victim_hints[3 * p1_set +: 3];
     wire [15:0]  unpinned_twice = {unpinned, unpinned};
-    wire [7:0]   unpinned_rotated = unpinned_twice[{1'b0, pointer} +: 8];
-    wire [2:0]   round_robin_way = pointer + lowest_way(unpinned_rotated);
+    wire [7:0]   unpinned_rotated = unpinned_twice[{1'b0, p1_hint} +: 8];
+    wire [2:0]   hint_way = p1_hint + lowest_way(unpinned_rotated);
 
     // Hit, victim and sweep result
     assign hit = |way_match;
 
-    wire [2:0]   victim = (|invalid_unpinned) ? lowest_way(invalid_unpinned) : round_robin_way;
+    wire [2:0]   victim = (|invalid_unpinned) ? lowest_way(invalid_unpinned) : hint_way;
     wire [2:0]   p1_way = hit ? lowest_way(way_match) : victim;
     wire [7:0]   p1_clear = way_valid & way_camera;
 
@@ -558,10 +575,8 @@ module swf_pred (
 
     always @(posedge allocate_clock) begin
         if (!rst_n) begin
-            round_robin <= 3'd0;
             fill_count <= 14'd0;
         end else begin
-            round_robin <= round_robin + 3'd1;
             fill_count <= fill_count + 14'd1;
         end
     end
@@ -652,9 +667,64 @@ module swf_pred (
         end
     endgenerate
 
+    // Oldest unpinned way of the visited set
+    // A line cleared at an earlier visit holds the window number of its clear,
+    // and one cleared now that of its last pin. The first kind retired before
+    // the second and is older. Within each kind a smaller number relative to
+    // the next window to open is older, and a tie goes to the lower way.
+    wire [7:0]   scrub_free = ~(scrub_pinned & ~scrub_clear);
+    wire [87:0]  scrub_entries;
+
+    generate
+        for (way = 0; way < 8; way = way + 1) begin : g_entry
+            localparam [2:0] WAY_INDEX = way;
+
+            wire [5:0] number = scrub_seqs[6 * way +: 6] - open_count;
+            assign scrub_entries[11 * way +: 11] = {scrub_free[way], scrub_clear[way], number, WAY_INDEX};
+        end
+    endgenerate
+
+    wire [10:0]  pair01 = older_entry(scrub_entries[0 +: 11], scrub_entries[11 +: 11]);
+    wire [10:0]  pair23 = older_entry(scrub_entries[22 +: 11], scrub_entries[33 +: 11]);
+    wire [10:0]  pair45 = older_entry(scrub_entries[44 +: 11], scrub_entries[55 +: 11]);
+    wire [10:0]  pair67 = older_entry(scrub_entries[66 +: 11], scrub_entries[77 +: 11]);
+    wire [10:0]  quad0 = older_entry(pair01, pair23);
+    wire [10:0]  quad1 = older_entry(pair45, pair67);
+    wire [10:0]  scrub_oldest = older_entry(quad0, quad1);
+
+    // The hint is written one cycle after the visit, to keep the compare off
+    // the hint registers' inputs. The scrubber has moved on to the next set
+    // by then, so that set's select marks the visited one.
+    reg  [2:0]   scrub_hint;
+
+    always @(posedge clk) begin
+        scrub_hint <= scrub_oldest[2:0];
+    end
+
     // PIN TABLE
     wire         pin_write = p2_fire & p2_walk;
     wire [63:0]  pin_set_select = pin_write ? (64'd1 << p2_set) : 64'd0;
+
+    genvar set;
+    generate
+        for (set = 0; set < 64; set = set + 1) begin : g_hint
+            wire       hint_clock;
+            reg  [2:0] hint;
+
+            swf_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (scrub_select[(set + 1) % 64] | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (hint_clock)
+            );
+
+            always @(posedge hint_clock) begin
+                hint <= scrub_hint;
+            end
+
+            assign victim_hints[3 * set +: 3] = hint;
+        end
+    endgenerate
 
     genvar line;
     generate
@@ -693,7 +763,6 @@ module swf_pred (
     // a known reset, so that a four-state start does not trip it.
     wire [63:0] duplicate_pairs;
 
-    genvar other;
     generate
         for (way = 0; way < 8; way = way + 1) begin : g_first
             for (other = 0; other < 8; other = other + 1) begin : g_second

@@ -161,7 +161,9 @@ module swf_refill (
         arslot <= first_slot;
     end
 
-    assign m_axi_arvalid = arvalid;
+    // The valid and ready outputs are gated by the reset, so that they are
+    // low from the edge at which the reset takes effect.
+    assign m_axi_arvalid = arvalid & rst_n;
     assign m_axi_arid = arid;
     assign m_axi_araddr = {araddr, 6'd0};
     assign m_axi_arlen = arlong ? 8'd7 : 8'd3;
@@ -204,7 +206,7 @@ module swf_refill (
         end
     end
 
-    assign m_axi_rready = rready;
+    assign m_axi_rready = rready & rst_n;
 
     swf_clock_gate u_r_gate (
         .clk         (clk),
@@ -213,7 +215,14 @@ module swf_refill (
         .gated_clk   (r_clock)
     );
 
+    // The address handshake at the beat's own edge, which the beat cannot
+    // answer.
+    reg          r_issue_valid;
+    reg  [3:0]   r_issue_id;
+
     always @(posedge r_clock) begin
+        r_issue_valid <= ar_accepted;
+        r_issue_id <= arid;
         r_id <= m_axi_rid;
         r_data <= m_axi_rdata;
         r_resp <= m_axi_rresp;
@@ -221,12 +230,13 @@ module swf_refill (
     end
 
     // ID TABLE
-    // An ID counts as outstanding from its address handshake, so that a stray
-    // beat on an ID still waiting in the address register is dropped.
+    // An ID counts as outstanding from the edge after its address handshake,
+    // so that a stray beat on an ID still waiting in the address register, or
+    // taken at the handshake's own edge, is dropped.
     wire [4:0]  id_first_slot [0:15];
     wire [15:0] id_pair;
     wire [2:0]  id_beats [0:15];
-    wire        beat_busy = id_busy[r_id];
+    wire        beat_busy = id_busy[r_id] & ~(r_issue_valid & (r_issue_id == r_id));
     wire        beat_valid = r_valid & beat_busy;
     wire        beat_stray = r_valid & ~beat_busy;
     wire [2:0]  beat_index = id_beats[r_id];

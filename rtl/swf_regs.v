@@ -6,19 +6,19 @@ module swf_regs (
 
     // REGISTER ACCESS
     input  wire          s_axil_awvalid,
-    output reg           s_axil_awready,
+    output wire          s_axil_awready,
     input  wire [11:0]   s_axil_awaddr,
     input  wire          s_axil_wvalid,
-    output reg           s_axil_wready,
+    output wire          s_axil_wready,
     input  wire [31:0]   s_axil_wdata,
     input  wire [3:0]    s_axil_wstrb,
-    output reg           s_axil_bvalid,
+    output wire          s_axil_bvalid,
     input  wire          s_axil_bready,
     output reg  [1:0]    s_axil_bresp,
     input  wire          s_axil_arvalid,
-    output reg           s_axil_arready,
+    output wire          s_axil_arready,
     input  wire [11:0]   s_axil_araddr,
-    output reg           s_axil_rvalid,
+    output wire          s_axil_rvalid,
     input  wire          s_axil_rready,
     output reg  [31:0]   s_axil_rdata,
     output reg  [1:0]    s_axil_rresp,
@@ -88,6 +88,22 @@ module swf_regs (
 
     assign lite_in_reset = ~lite_rst_n;
 
+    // PORT HANDSHAKE OUTPUTS
+    // Each ready and valid output is gated by the synchronized reset, so that
+    // it is low from the edge at which the reset takes effect, one edge before
+    // its register clears.
+    reg write_address_ready;
+    reg write_data_ready;
+    reg response_valid;
+    reg read_address_ready;
+    reg read_valid;
+
+    assign s_axil_awready = write_address_ready & lite_rst_n;
+    assign s_axil_wready = write_data_ready & lite_rst_n;
+    assign s_axil_bvalid = response_valid & lite_rst_n;
+    assign s_axil_arready = read_address_ready & lite_rst_n;
+    assign s_axil_rvalid = read_valid & lite_rst_n;
+
     // WRITE CHANNELS
     reg         write_address_full;
     reg         write_data_full;
@@ -103,19 +119,19 @@ module swf_regs (
     wire write_address_full_next = write_address_take | (write_address_full & ~write_go);
     wire write_data_full_next = write_data_take | (write_data_full & ~write_go);
     wire response_load = ~s_axil_bvalid | s_axil_bready;
-    wire response_valid_next = response_load ? write_go : s_axil_bvalid;
+    wire response_valid_next = response_load ? write_go : response_valid;
 
     always @(posedge lite_clk) begin
         if (!lite_rst_n) begin
             write_address_full <= 1'b0;
             write_data_full <= 1'b0;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
+            write_address_ready <= 1'b0;
+            write_data_ready <= 1'b0;
         end else begin
             write_address_full <= write_address_full_next;
             write_data_full <= write_data_full_next;
-            s_axil_awready <= ~write_address_full_next & ~response_valid_next;
-            s_axil_wready <= ~write_data_full_next & ~response_valid_next;
+            write_address_ready <= ~write_address_full_next & ~response_valid_next;
+            write_data_ready <= ~write_data_full_next & ~response_valid_next;
         end
     end
 
@@ -172,10 +188,10 @@ module swf_regs (
     // WRITE RESPONSE
     always @(posedge lite_clk) begin
         if (!lite_rst_n) begin
-            s_axil_bvalid <= 1'b0;
+            response_valid <= 1'b0;
             s_axil_bresp <= OKAY;
         end else if (response_load) begin
-            s_axil_bvalid <= write_go;
+            response_valid <= write_go;
             s_axil_bresp <= (write_global || write_slot_word) ? OKAY : SLVERR;
         end
     end
@@ -282,17 +298,17 @@ module swf_regs (
     wire read_address_take = s_axil_arvalid & s_axil_arready;
     wire read_load = ~s_axil_rvalid | s_axil_rready;
     wire read_address_full_next = read_address_take | (read_address_full & ~read_load);
-    wire read_valid_next = read_load ? read_address_full : s_axil_rvalid;
+    wire read_valid_next = read_load ? read_address_full : read_valid;
 
     always @(posedge lite_clk) begin
         if (!lite_rst_n) begin
             read_address_full <= 1'b0;
-            s_axil_arready <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+            read_address_ready <= 1'b0;
+            read_valid <= 1'b0;
         end else begin
             read_address_full <= read_address_full_next;
-            s_axil_arready <= ~read_address_full_next & ~read_valid_next;
-            s_axil_rvalid <= read_valid_next;
+            read_address_ready <= ~read_address_full_next & ~read_valid_next;
+            read_valid <= read_valid_next;
         end
     end
 

@@ -6,7 +6,7 @@ module swf_xform (
 
     // BLOCK REQUESTS
     input  wire         req_valid,
-    output reg          req_ready,
+    output wire         req_ready,
     input  wire [47:0]  req_data,
 
     // ACTIVE SET
@@ -70,6 +70,12 @@ module swf_xform (
     reg [2:0] request_ref;
     reg       request_frame_start;
 
+    // The ready output is gated by the reset, so that it is low from the
+    // edge at which the reset takes effect.
+    reg request_ready;
+
+    assign req_ready = request_ready & rst_n;
+
     wire window_load = (state == PLACE) & second_axis & (~window_valid | window_ready);
     wire request_take = req_valid & req_ready;
     wire request_full_next = request_take | (request_full & ~window_load);
@@ -77,10 +83,10 @@ module swf_xform (
     always @(posedge clk) begin
         if (!rst_n) begin
             request_full <= 1'b0;
-            req_ready <= 1'b0;
+            request_ready <= 1'b0;
         end else begin
             request_full <= request_full_next;
-            req_ready <= init_done & ~request_full_next;
+            request_ready <= init_done & ~request_full_next;
         end
     end
 

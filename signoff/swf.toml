@@ -16,7 +16,7 @@ needs = ["build/swf/place/swf_top.v"]
 
 [[fault]]
 name = "write_response_without_reset"
-build = "sed -i '/s_axil_bvalid <= 1.b0;/d' rtl/swf_regs.v"
+build = "sed -i '/response_valid <= 1.b0;/d' rtl/swf_regs.v"
 command = "make check-four-state"
 says = "s_axil_bvalid unknown"
 

@@ -52,7 +52,7 @@ needs = ["build/eco/final/swf_top.v"]
 
 [[fault]]
 name = "write_response_without_reset"
-build = "sed -i '/s_axil_bvalid <= 1.b0;/d' build/eco/src/rtl/swf_regs.v"
+build = "sed -i '/response_valid <= 1.b0;/d' build/eco/src/rtl/swf_regs.v"
 command = "make eco-check-four-state"
 says = "s_axil_bvalid unknown"
 needs = ["build/eco/src/rtl/swf_regs.v"]

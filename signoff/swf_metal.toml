@@ -55,7 +55,7 @@ needs = ["build/metal/final/swf_top.v"]
 
 [[fault]]
 name = "write_response_without_reset"
-build = "sed -i '/s_axil_bvalid <= 1.b0;/d' build/metal/src/rtl/swf_regs.v"
+build = "sed -i '/response_valid <= 1.b0;/d' build/metal/src/rtl/swf_regs.v"
 command = "make metal-check-four-state"
 says = "s_axil_bvalid unknown"
 needs = ["build/metal/src/rtl/swf_regs.v"]
