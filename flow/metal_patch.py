@@ -516,8 +516,11 @@ def main():
             record.append(f"{plain(instance)}/{pin}: tied low by {tie['name']} ({tie['group']})")
             continue
         if form == "net":
-            lines.append(f"metal_rewire {target_name} {driver_ref(layout, source)}")
-            record.append(f"{plain(instance)}/{pin}: moved to the net of {driver_ref(layout, source)}")
+            # Endpoints that share a patch point give the same rewire, which is made once.
+            line = f"metal_rewire {target_name} {driver_ref(layout, source)}"
+            if line not in lines:
+                lines.append(line)
+                record.append(f"{plain(instance)}/{pin}: moved to the net of {driver_ref(layout, source)}")
             continue
         inputs = [driver_ref(layout, current), driver_ref(layout, source)]
         for step, (spare, groups) in enumerate(gates):
@@ -550,7 +553,7 @@ def driver_ref(netlist, net):
     instance, pin = netlist.drivers[net][0]
     if instance == "":
         return f"port:{pin}"
-    return f"{compare.tcl_word(plain(instance))}/{pin}"
+    return compare.tcl_word(f"{plain(instance)}/{pin}")
 
 
 def save_state(graph, instance):

@@ -68,6 +68,13 @@ set route_setup_margin 10
 set route_hold_margin 10
 global_route -start_incremental
 repair_design
+
+# The scan enable tree is repaired again on global routes with its case analysis lifted, because
+# its long branches to the register block's gates came out 4% over the slew limit at sign-off.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
