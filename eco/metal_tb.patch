@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 8a86864..6238db6 100644
+index 88ee406..b4a129d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
@@ -28,7 +28,7 @@ index 8a86864..6238db6 100644
  
  The first beat of a read comes a set round trip after its address handshake,
  the DRAM round trip of the specification (Refill reads) at the applied period,
-@@ -103,7 +109,12 @@ from a random start state.
+@@ -105,7 +111,12 @@ from a random start state.
  Runs
  ----
  
@@ -42,7 +42,7 @@ index 8a86864..6238db6 100644
  
  .. list-table::
     :header-rows: 1
-@@ -219,6 +230,16 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
+@@ -230,6 +241,16 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
         new picture base. A second group of two other cameras that has to evict
         every line and then repeats with no read.
       - Victim choice, Pins and retire, Tag pipeline, Frame start
@@ -59,37 +59,37 @@ index 8a86864..6238db6 100644
  
  Figures
  -------
-@@ -291,12 +312,12 @@ Run lengths
+@@ -303,12 +324,12 @@ Run lengths
  -----------
  
  Windows, reads and cycles follow from the seeds and the period alone. The table
--gives them at the default period of 0.909 ns, from the sign-off bench check of
--release 1.3 and from ``+long`` runs of the same bench. The processor times of
--the runs, which vary by up to a factor of two from one pass to the next, are
--kept with their spread in ``runs/bench_periods.rst``. The sign-off bench check
--runs the twelve runs four at a time and notes when their times add up to more
--than 40 s.
+-gives them at the default period of 0.909 ns, from runs of the bench built as
+-the sign-off bench check builds it, with and without ``+long``. The processor
+-times of the runs, which vary by up to a factor of two from one pass to the
+-next, are kept with their spread in ``runs/bench_periods.rst``. The sign-off
+-bench check runs the twelve runs four at a time and notes when their times add
+-up to more than 40 s.
 +gives them at the default period of 0.909 ns, and the cycles also at 0.833 ns,
-+from sign-off bench checks of this bench at both periods and from ``+long``
-+runs of it at 0.909 ns. The processor times of the runs, which vary by up to a
-+factor of two from one pass to the next, are kept with their spread in
-+``runs/bench_periods.rst``. The sign-off bench check runs the twelve runs four
-+at a time and notes when their times add up to more than 40 s.
++from runs of this bench built as the sign-off bench check builds it, and from
++``+long`` runs of it at 0.909 ns. The processor times of the runs, which vary
++by up to a factor of two from one pass to the next, are kept with their spread
++in ``runs/bench_periods.rst``. The sign-off bench check runs the twelve runs
++four at a time and notes when their times add up to more than 40 s.
  
  A run that reaches its cycle limit ends with a bench error. Each limit is 1.5
  times the longest passing run of its name, rounded up to a thousand cycles,
-@@ -306,7 +327,9 @@ finishes, and a design that keeps reading but never completes its windows is
+@@ -318,7 +339,9 @@ finishes, and a design that keeps reading but never completes its windows is
  ended by the bench at about 1.5 times the run's own time. Sign-off's mutant
  check gives each run a processor limit of its own, which was 15 to 59 s in
  release 1.3, about 10 s and five times the run's time. A stall with no progress
 -ends after 20,000 cycles.
 +ends after 20,000 cycles. At 0.833 ns a design at the four-camera budget of 612
-+cycles a window would need about 117,000 cycles in the measured span of
-+``cameras``, below its limit of 162,000.
++cycles a window would need about 351,000 cycles in the three measured spans of
++``cameras`` and about 362,000 in all, below its limit of 463,000.
  
  .. list-table::
     :header-rows: 1
-@@ -316,6 +339,7 @@ ends after 20,000 cycles.
+@@ -328,6 +351,7 @@ ends after 20,000 cycles.
       - Windows
       - Reads
       - Cycles
@@ -97,7 +97,7 @@ index 8a86864..6238db6 100644
       - Cycles with ``+long``
       - Cycle limit
     * - ``workload``
-@@ -323,6 +347,7 @@ ends after 20,000 cycles.
+@@ -335,6 +359,7 @@ ends after 20,000 cycles.
       - 24
       - 173
       - 12,676
@@ -105,38 +105,38 @@ index 8a86864..6238db6 100644
       - 12,676
       - 21,000
     * - ``cameras``
-@@ -330,6 +355,7 @@ ends after 20,000 cycles.
-      - 192
-      - 4,616
-      - 90,342
-+     - 97,974
-      - 90,342
-      - 162,000
+@@ -342,6 +367,7 @@ ends after 20,000 cycles.
+      - 576
+      - 14,475
+      - 288,664
++     - 308,042
+      - 288,664
+      - 463,000
     * - ``dram``
-@@ -337,6 +363,7 @@ ends after 20,000 cycles.
+@@ -349,6 +375,7 @@ ends after 20,000 cycles.
       - 19
-      - 790
-      - 11,718
-+     - 11,718
-      - 17,498
-      - 28,000
+      - 743
+      - 11,430
++     - 11,430
+      - 16,730
+      - 27,000
     * - ``stalls``
-@@ -345,12 +372,14 @@ ends after 20,000 cycles.
-      - 508
-      - 14,132
-      - 14,132
-+     - 14,132
+@@ -357,12 +384,14 @@ ends after 20,000 cycles.
+      - 495
+      - 14,202
+      - 14,202
++     - 14,202
       - 23,000
     * - ``swaps``
       - 48, 128
       - 23
-      - 2,046
-      - 25,026
-+     - 25,026
-      - 26,690
+      - 2,026
+      - 24,982
++     - 24,982
+      - 26,656
       - 41,000
     * - ``registers``
-@@ -358,6 +387,7 @@ ends after 20,000 cycles.
+@@ -370,6 +399,7 @@ ends after 20,000 cycles.
       - 7
       - 514
       - 17,478
@@ -144,20 +144,20 @@ index 8a86864..6238db6 100644
       - 21,394
       - 34,000
     * - ``core_reset``
-@@ -365,27 +395,23 @@ ends after 20,000 cycles.
-      - 17
-      - 1,409
-      - 24,674
-+     - 24,674
-      - 35,414
-      - 57,000
+@@ -377,27 +407,23 @@ ends after 20,000 cycles.
+      - 19
+      - 1,586
+      - 28,428
++     - 28,428
+      - 40,506
+      - 65,000
 -   * - ``lite_reset``
 -     - 48
 -     - 18
--     - 1,461
--     - 15,816
--     - 15,816
--     - 24,000
+-     - 1,463
+-     - 16,016
+-     - 16,016
+-     - 25,000
     * - ``edges``
       - 48
       - 54
@@ -169,69 +169,65 @@ index 8a86864..6238db6 100644
     * - ``protocol``
       - 48
       - 99
-      - 1,722
-      - 42,994
-+     - 42,994
-      - 59,864
-      - 93,000
+      - 1,600
+      - 42,804
++     - 42,804
+      - 58,088
+      - 91,000
     * - ``random``
-@@ -394,6 +420,7 @@ ends after 20,000 cycles.
-      - 1,146
-      - 18,142
-      - 18,142
-+     - 18,142
-      - 28,000
+@@ -406,6 +432,7 @@ ends after 20,000 cycles.
+      - 1,200
+      - 16,592
+      - 16,592
++     - 16,592
+      - 26,000
     * - ``capacity``
       - 48
-@@ -401,19 +428,33 @@ ends after 20,000 cycles.
+@@ -413,17 +440,31 @@ ends after 20,000 cycles.
       - 1,809
       - 35,078
       - 35,078
 +     - 35,078
       - 53,000
 -
--The runs take 332,982 cycles in all, and 371,952 with ``+long``. The windows
+-The runs take 533,256 cycles in all, and 571,508 with ``+long``. The windows
 -below the picture at the end of ``edges`` (see Drain below the picture) add 9
 -windows and 3,426 cycles. Most of a run at the full round trip waits for tile
 -reads, which arrive at about 0.095 tiles a cycle against about 0.25 at 48
 -cycles, so such a run's length follows its misses more than its windows. A
 -window streams for at least 320 cycles, which bounds most runs at the 48-cycle
--round trip. The ``cameras`` run keeps four runs of 24 blocks because fewer runs
--move its figure. With two runs, the start of the first run, which the figure
--counts from the end of the first window, weighs twice as much, and in the base
--bench the figure read 561.0 although the second run alone took 528.1 cycles a
--window.
+-round trip. The ``cameras`` run takes 288,664 of the cycles and about 20 s of
+-processor time, so the twelve runs come to about 40 s together (see Four
+-cameras for its length).
 +   * - ``lite_reset,unset_slots``
 +     - 48
 +     - 41
-+     - 1,986
-+     - 28,548
-+     - 28,548
-+     - 28,548
++     - 1,989
++     - 28,748
++     - 28,748
++     - 28,748
 +     - 44,000
 +
-+The runs take 345,714 cycles in all at 0.909 ns, 353,646 at 0.833 ns and
-+384,684 with ``+long``. The windows below the picture at the end of ``edges``
++The runs take 545,988 cycles in all at 0.909 ns, 565,666 at 0.833 ns and
++584,240 with ``+long``. The windows below the picture at the end of ``edges``
 +(see Drain below the picture) add 9 windows and 3,426 cycles. Most of a run at
 +the full round trip waits for tile reads, which arrive at about 0.095 tiles a
 +cycle against about 0.25 at 48 cycles, so such a run's length follows its
 +misses more than its windows. A window streams for at least 320 cycles, which
-+bounds most runs at the 48-cycle round trip. The ``cameras`` run keeps four
-+runs of 24 blocks because fewer runs move its figure. With two runs, the start
-+of the first run, which the figure counts from the end of the first window,
-+weighs twice as much, and in the base bench the figure read 561.0 although the
-+second run alone took 528.1 cycles a window.
++bounds most runs at the 48-cycle round trip. The ``cameras`` run takes 288,664
++of the cycles and about 20 s of processor time, so the twelve runs come to
++about 40 s together (see Four cameras for its length).
 +
 +The table holds ``unset_slots`` as sign-off runs it, behind ``lite_reset``. On
-+its own it takes 23 windows, 525 reads and 12,758 cycles at either period, with
++its own it takes 23 windows, 526 reads and 12,758 cycles at either period, with
 +or without ``+long``, against a limit of 20,000, and ``lite_reset`` alone takes
-+15,816 cycles against 24,000.
++16,016 cycles against 25,000.
  
  Edge tile in lane 4
  -------------------
-@@ -553,6 +594,57 @@ first group again until the way is filled. The ways that still hold a line
- are taken first, highest first, which needs one such reset where the order 0
- to 7 needed three.
+@@ -707,6 +748,57 @@ within 2,000 cycles. Each must be dropped and counted as a stray beat in
+ ``STRAY_COUNT`` and ``STATUS``, not as an error, and every window must be
+ right.
  
 +Slots of size 0
 +---------------
@@ -287,7 +283,7 @@ index 8a86864..6238db6 100644
  Readings of the interface
  -------------------------
  
-@@ -565,10 +657,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
+@@ -719,10 +811,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
    after the last swap of its camera has been seen;
  - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
    changed them;
@@ -295,30 +291,30 @@ index 8a86864..6238db6 100644
 -  core reset, or after a missed swap of a slot never committed). The
 -  interface says only that such a window reads the tile at ``BASE``, and
 -  gives no pixel values for it;
- - a stray beat is sent with ``arready`` low in that cycle, so that no read
-   can start on its ID at the same edge.
- 
+ - a random stray beat is sent with ``arready`` low in that cycle, so that no
+   read can start on its ID at the same edge. Only the three beats of
+   ``dram`` above meet a read's address handshake, on purpose.
 diff --git a/tb/swf_dram_model.sv b/tb/swf_dram_model.sv
-index 96895e8..2e18ec9 100644
+index 4ca19d7..8c1f00c 100644
 --- a/tb/swf_dram_model.sv
 +++ b/tb/swf_dram_model.sv
-@@ -14,6 +14,7 @@ module swf_dram_model (
-     input  wire [9:0]    rlast_error_per_mille,
+@@ -15,6 +15,7 @@ module swf_dram_model (
      input  wire [9:0]    stray_per_mille,
      input  wire          stray_request,       // send one stray beat as soon as the channel is free
+     input  wire          stray_at_address,    // while high, put a stray beat on the ID of a waiting read address
 +    input  wire [1:0]    base_tile_response,  // rresp of every beat of a read by a slot of size 0
      input  wire [31:0]   seed,
  
      // READ ADDRESS
-@@ -40,6 +41,7 @@ module swf_dram_model (
-     output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
+@@ -42,6 +43,7 @@ module swf_dram_model (
      output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
+     output int unsigned  address_strays,       // stray beats taken at the address handshake of their ID
      output int unsigned  reordered_reads,      // reads started ahead of an older one
 +    output int unsigned  base_tile_reads,      // reads by a slot of size 0
      output int unsigned  arready_gaps,
      output int unsigned  rvalid_gaps,
      output int unsigned  protocol_errors
-@@ -55,6 +57,7 @@ module swf_dram_model (
+@@ -57,6 +59,7 @@ module swf_dram_model (
      longint       first_cycle [16];
      longint       issue_order [16];
      logic         outside [16];                // read not inside a stored picture, answered with SLVERR
@@ -326,15 +322,15 @@ index 96895e8..2e18ec9 100644
      longint       cycle;
      longint       issued;
      int           current;                     // read being returned when beats do not interleave
-@@ -149,6 +152,7 @@ module swf_dram_model (
-         logic next_arready;
+@@ -153,6 +156,7 @@ module swf_dram_model (
          logic stray_now;
+         logic address_stray_now;
          logic read_outside;
 +        logic read_base_tile;
  
          if (cycle == 0) begin
              random_state = (seed == 0) ? 32'h1 : seed;
-@@ -191,7 +195,8 @@ module swf_dram_model (
+@@ -196,7 +200,8 @@ module swf_dram_model (
                  if ({1'b0, araddr[11:0]} + 13'(16 * (int'(arlen) + 1)) > 13'h1000) begin
                      protocol_error($sformatf("read at %h of %0d beats crosses 4 KB", araddr, arlen + 1));
                  end
@@ -344,7 +340,7 @@ index 96895e8..2e18ec9 100644
                  if (read_outside) begin
                      protocol_error($sformatf("read at %h of %0d beats on ID %0d lies outside every stored picture",
                                               araddr, arlen + 1, arid));
-@@ -204,11 +209,15 @@ module swf_dram_model (
+@@ -209,11 +214,15 @@ module swf_dram_model (
                      beats[arid] = int'(arlen) + 1;
                      sent[arid] = 0;
                      outside[arid] = read_outside;
@@ -360,7 +356,7 @@ index 96895e8..2e18ec9 100644
                      if (outstanding > 16) begin
                          protocol_error("more than 16 reads outstanding");
                      end
-@@ -296,6 +305,10 @@ module swf_dram_model (
+@@ -324,6 +333,10 @@ module swf_dram_model (
                          if (outside[choice]) begin
                              rresp <= RESP_SLVERR;
                              error_on_channel = 1'b1;
@@ -371,15 +367,15 @@ index 96895e8..2e18ec9 100644
                          end else if (chance_per_mille(int'(error_per_mille))) begin
                              rresp <= (next_random() % 2 == 0) ? 2'b10 : 2'b11;
                              error_on_channel = 1'b1;
-@@ -322,6 +335,7 @@ module swf_dram_model (
-         error_beats = 0;
+@@ -351,6 +364,7 @@ module swf_dram_model (
          stray_beats = 0;
+         address_strays = 0;
          reordered_reads = 0;
 +        base_tile_reads = 0;
          arready_gaps = 0;
          rvalid_gaps = 0;
          protocol_errors = 0;
-@@ -342,6 +356,7 @@ module swf_dram_model (
+@@ -372,6 +386,7 @@ module swf_dram_model (
              first_cycle[i] = 0;
              issue_order[i] = 0;
              outside[i] = 1'b0;
@@ -505,42 +501,42 @@ index 29bafa3..fddc6fb 100644
          return data;
      endfunction
 diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
-index 30b33b8..e4e71b5 100644
+index 3c8d1e7..ce0bbf0 100644
 --- a/tb/swf_tb.sv
 +++ b/tb/swf_tb.sv
-@@ -122,6 +122,7 @@ module swf_tb;
-     logic [9:0]  rlast_error_per_mille;
+@@ -123,6 +123,7 @@ module swf_tb;
      logic [9:0]  stray_per_mille;
      logic        stray_request;
+     logic        stray_at_address;
 +    logic [1:0]  base_tile_response;
      logic [31:0] dram_seed;
      int unsigned reads_total;
      int unsigned reads_outstanding;
-@@ -129,6 +130,7 @@ module swf_tb;
-     int unsigned error_beats;
+@@ -131,6 +132,7 @@ module swf_tb;
      int unsigned stray_beats;
+     int unsigned address_strays;
      int unsigned reordered_reads;
 +    int unsigned base_tile_reads;
      int unsigned arready_gaps;
      int unsigned rvalid_gaps;
      int unsigned dram_protocol_errors;
-@@ -145,6 +147,7 @@ module swf_tb;
-         .rlast_error_per_mille (rlast_error_per_mille),
+@@ -148,6 +150,7 @@ module swf_tb;
          .stray_per_mille       (stray_per_mille),
          .stray_request         (stray_request),
+         .stray_at_address      (stray_at_address),
 +        .base_tile_response    (base_tile_response),
          .seed                  (dram_seed),
          .arvalid               (m_axi_arvalid),
          .arready               (m_axi_arready),
-@@ -165,6 +168,7 @@ module swf_tb;
-         .error_beats           (error_beats),
+@@ -169,6 +172,7 @@ module swf_tb;
          .stray_beats           (stray_beats),
+         .address_strays        (address_strays),
          .reordered_reads       (reordered_reads),
 +        .base_tile_reads       (base_tile_reads),
          .arready_gaps          (arready_gaps),
          .rvalid_gaps           (rvalid_gaps),
          .protocol_errors       (dram_protocol_errors)
-@@ -419,6 +423,10 @@ module swf_tb;
+@@ -425,6 +429,10 @@ module swf_tb;
          logic [31:0] reserved;
          if (req_valid && req_ready && core_armed && core_live) begin
              window = model.accept(presented);
@@ -551,7 +547,7 @@ index 30b33b8..e4e71b5 100644
              place_lines(window, presented.frame_start);
              expected.push_back(window);
              requests_accepted++;
-@@ -2432,6 +2440,172 @@ module swf_tb;
+@@ -2713,6 +2721,172 @@ module swf_tb;
          check_core_registers();
      endtask
  
@@ -724,16 +720,16 @@ index 30b33b8..e4e71b5 100644
      // CYCLE LIMITS
      // A run ends with an error at its limit, half as long again as its longest passing
      // run, so that a design that keeps reading but never finishes is ended by the bench.
-@@ -2449,6 +2623,8 @@ module swf_tb;
-             "protocol":   return 93000;
-             "random":     return 28000;
+@@ -2730,6 +2904,8 @@ module swf_tb;
+             "protocol":   return 91000;
+             "random":     return 26000;
              "capacity":   return 53000;
 +            "unset_slots": return 20000;
-+            "lite_reset,unset_slots": return 43000;
++            "lite_reset,unset_slots": return 44000;
              default: begin
                  $display("BENCH ERROR: no cycle limit for run %s", name);
                  return 0;
-@@ -2457,18 +2633,87 @@ module swf_tb;
+@@ -2738,18 +2914,88 @@ module swf_tb;
      endfunction
  
      // RUN
@@ -786,6 +782,7 @@ index 30b33b8..e4e71b5 100644
 +        rlast_error_per_mille = 10'd0;
 +        stray_per_mille = 10'd0;
 +        stray_request = 1'b0;
++        stray_at_address = 1'b0;
 +        base_tile_response = RESP_OKAY;
 +        round_trip = round_trip_cycles();
 +    endtask
@@ -828,7 +825,7 @@ index 30b33b8..e4e71b5 100644
  
          errors = 0;
          cycle = 0;
-@@ -2490,21 +2735,8 @@ module swf_tb;
+@@ -2771,22 +3017,8 @@ module swf_tb;
          scan_en = 1'b0;
          scan_mode = 1'b0;
          scan_in = '0;
@@ -845,13 +842,14 @@ index 30b33b8..e4e71b5 100644
 -        rlast_error_per_mille = 10'd0;
 -        stray_per_mille = 10'd0;
 -        stray_request = 1'b0;
+-        stray_at_address = 1'b0;
 +        default_settings();
          dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
 -        round_trip = round_trip_cycles();
          core_sync1 = 1'b1;
          core_sync2 = 1'b1;
          core_sync3 = 1'b1;
-@@ -2562,22 +2794,14 @@ module swf_tb;
+@@ -2844,22 +3076,14 @@ module swf_tb;
          lite_rst_n = 1'b1;
          repeat (4) @(posedge lite_clk);
  

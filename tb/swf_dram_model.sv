@@ -14,6 +14,7 @@ module swf_dram_model (
     input  wire [9:0]    rlast_error_per_mille,
     input  wire [9:0]    stray_per_mille,
     input  wire          stray_request,       // send one stray beat as soon as the channel is free
+    input  wire          stray_at_address,    // while high, put a stray beat on the ID of a waiting read address
     input  wire [31:0]   seed,
 
     // READ ADDRESS
@@ -39,6 +40,7 @@ module swf_dram_model (
     output int unsigned  peak_outstanding,
     output int unsigned  error_beats,          // beats taken with a bad rresp or a wrong rlast
     output int unsigned  stray_beats,          // beats taken on an ID with no read outstanding
+    output int unsigned  address_strays,       // stray beats taken at the address handshake of their ID
     output int unsigned  reordered_reads,      // reads started ahead of an older one
     output int unsigned  arready_gaps,
     output int unsigned  rvalid_gaps,
@@ -63,6 +65,7 @@ module swf_dram_model (
     logic         rvalid_q;
     logic         stray_pending;
     logic         stray_on_channel;
+    logic         address_stray_on_channel;
     logic         error_on_channel;
 
     function automatic logic [31:0] next_random();
@@ -147,6 +150,7 @@ module swf_dram_model (
         logic last;
         logic next_arready;
         logic stray_now;
+        logic address_stray_now;
 
         if (cycle == 0) begin
             random_state = (seed == 0) ? 32'h1 : seed;
@@ -162,6 +166,7 @@ module swf_dram_model (
             outstanding = 0;
             stray_pending = 1'b0;
             stray_on_channel = 1'b0;
+            address_stray_on_channel = 1'b0;
             error_on_channel = 1'b0;
             arready_q <= 1'b0;
             rvalid_q <= 1'b0;
@@ -211,6 +216,9 @@ module swf_dram_model (
             if (rvalid && rready) begin
                 if (stray_on_channel) begin
                     stray_beats <= stray_beats + 1;
+                    if (address_stray_on_channel && arvalid && arready && arid == rid) begin
+                        address_strays <= address_strays + 1;
+                    end
                 end else begin
                     id = int'(rid);
                     if (error_on_channel) begin
@@ -239,12 +247,32 @@ module swf_dram_model (
             if (stray_request) begin
                 stray_pending = 1'b1;
             end
+
+            // A read address held by arready low is taken at the next edge,
+            // together with a stray beat on its ID, which has no read yet.
+            address_stray_now = stray_at_address && arvalid && !arready && !(rvalid && !rready);
+            if (stray_at_address) begin
+                next_arready = address_stray_now;
+            end
+
             if (!(rvalid && !rready)) begin
                 rvalid_q <= 1'b0;
                 stray_on_channel = 1'b0;
+                address_stray_on_channel = 1'b0;
                 error_on_channel = 1'b0;
-                stray_now = stray_pending || chance_per_mille(int'(stray_per_mille));
+                stray_now = !address_stray_now && (stray_pending || chance_per_mille(int'(stray_per_mille)));
                 choice = -1;
+
+                if (address_stray_now) begin
+                    choice = int'(arid);
+                    rvalid_q <= 1'b1;
+                    rid <= arid;
+                    rdata <= {next_random(), next_random(), next_random(), next_random()};
+                    rresp <= RESP_SLVERR;
+                    rlast <= 1'b0;
+                    stray_on_channel = 1'b1;
+                    address_stray_on_channel = 1'b1;
+                end
 
                 // A stray beat goes on an ID that is idle here, with arready low, so
                 // that no read can start on that ID at the edge that takes the beat.
@@ -310,6 +338,7 @@ module swf_dram_model (
         peak_outstanding = 0;
         error_beats = 0;
         stray_beats = 0;
+        address_strays = 0;
         reordered_reads = 0;
         arready_gaps = 0;
         rvalid_gaps = 0;
@@ -322,6 +351,7 @@ module swf_dram_model (
         rlast = 1'b0;
         stray_pending = 1'b0;
         stray_on_channel = 1'b0;
+        address_stray_on_channel = 1'b0;
         error_on_channel = 1'b0;
         for (int i = 0; i < 16; i++) begin
             busy[i] = 1'b0;

@@ -122,12 +122,14 @@ module swf_tb;
     logic [9:0]  rlast_error_per_mille;
     logic [9:0]  stray_per_mille;
     logic        stray_request;
+    logic        stray_at_address;
     logic [31:0] dram_seed;
     int unsigned reads_total;
     int unsigned reads_outstanding;
     int unsigned peak_outstanding;
     int unsigned error_beats;
     int unsigned stray_beats;
+    int unsigned address_strays;
     int unsigned reordered_reads;
     int unsigned arready_gaps;
     int unsigned rvalid_gaps;
@@ -145,6 +147,7 @@ module swf_tb;
         .rlast_error_per_mille (rlast_error_per_mille),
         .stray_per_mille       (stray_per_mille),
         .stray_request         (stray_request),
+        .stray_at_address      (stray_at_address),
         .seed                  (dram_seed),
         .arvalid               (m_axi_arvalid),
         .arready               (m_axi_arready),
@@ -164,6 +167,7 @@ module swf_tb;
         .peak_outstanding      (peak_outstanding),
         .error_beats           (error_beats),
         .stray_beats           (stray_beats),
+        .address_strays        (address_strays),
         .reordered_reads       (reordered_reads),
         .arready_gaps          (arready_gaps),
         .rvalid_gaps           (rvalid_gaps),
@@ -305,9 +309,11 @@ module swf_tb;
 
     // RESET TRACKING
     // Mirrors of the two-flop synchronizers: a domain's outputs show the reset
-    // from the third edge after its port falls until the second after it rises.
-    // With scan_mode high the synchronizers are bypassed and every count drops
-    // by two. scan_mode only changes while both resets are high.
+    // from the second edge after its port falls until the second after it rises.
+    // With scan_mode high the synchronizers are bypassed, so the gated ready and
+    // valid outputs fall with the port itself, and the reset ends at the first
+    // edge after the port rises. scan_mode only changes while both resets are
+    // high.
     logic core_sync1;
     logic core_sync2;
     logic core_sync3;
@@ -318,9 +324,9 @@ module swf_tb;
     logic lite_sync2;
     logic lite_sync3;
     logic lite_armed;
-    wire  core_live = scan_mode ? core_sync1 : core_sync3;
-    wire  core_live_before = scan_mode ? core_sync2 : core_sync4;
-    wire  lite_live = scan_mode ? lite_sync1 : lite_sync3;
+    wire  core_live = scan_mode ? rst_n && core_sync1 : core_sync2 && core_sync3;
+    wire  core_live_before = scan_mode ? core_sync1 && core_sync2 : core_sync3 && core_sync4;
+    wire  lite_live = scan_mode ? lite_rst_n && lite_sync1 : lite_sync2 && lite_sync3;
 
     always @(posedge clk) begin
         core_sync1 <= rst_n;
@@ -955,10 +961,18 @@ module swf_tb;
 
     // RESETS
     task automatic core_reset_pulse(input int length);
+        core_reset_fall();
+        repeat (length) @(posedge clk);
+        core_reset_rise();
+    endtask
+
+    task automatic core_reset_fall();
         @(negedge clk);
         rst_n = 1'b0;
         request_queue.delete();
-        repeat (length) @(posedge clk);
+    endtask
+
+    task automatic core_reset_rise();
         @(negedge clk);
         rst_n = 1'b1;
         expected.delete();
@@ -980,11 +994,80 @@ module swf_tb;
         lite_rst_n = 1'b1;
     endtask
 
+    // Every ready output of a domain is low from the second edge after its
+    // reset port falls, so a request, or an AXI4-Lite access, presented in
+    // the cycle after that edge is not taken.
+    task automatic core_reset_with_request(input int length);
+        fork
+            core_reset_pulse(length);
+            begin
+                wait (rst_n === 1'b0);
+                repeat (2) @(posedge clk);
+                @(negedge clk);
+                req_data = {28'b0, 1'b1, 3'd0, 8'd30, 8'd50};
+                req_valid = 1'b1;
+                if (req_ready !== 1'b0) begin
+                    fail("request taken in the cycle after the second edge of the core reset");
+                end
+            end
+        join
+    endtask
+
+    task automatic lite_reset_with_access(input int length);
+        fork
+            lite_reset_pulse(length);
+            begin
+                wait (lite_rst_n === 1'b0);
+                repeat (2) @(posedge lite_clk);
+                @(negedge clk);
+                s_axil_awaddr = slot_address(0, 0);
+                s_axil_wdata = 32'hFFFF_FFFF;
+                s_axil_wstrb = 4'hF;
+                s_axil_araddr = ADDR_ID;
+                s_axil_awvalid = 1'b1;
+                s_axil_wvalid = 1'b1;
+                s_axil_arvalid = 1'b1;
+                s_axil_bready = 1'b1;
+                s_axil_rready = 1'b1;
+                if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+                    fail($sformatf("AXI4-Lite access taken in the cycle after the second edge of its reset: %s",
+                                   $sformatf("awready %b wready %b arready %b", s_axil_awready, s_axil_wready,
+                                             s_axil_arready)));
+                end
+                @(posedge lite_clk);
+                @(negedge clk);
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid = 1'b0;
+                s_axil_arvalid = 1'b0;
+                s_axil_bready = 1'b0;
+                s_axil_rready = 1'b0;
+            end
+        join
+    endtask
+
     task automatic send_stray_beat();
         @(negedge clk);
         stray_request = 1'b1;
         @(negedge clk);
         stray_request = 1'b0;
+    endtask
+
+    // The beat must be dropped, and the read that starts at the same edge
+    // must fill its tiles from its own beats.
+    task automatic send_address_stray();
+        int unsigned strays;
+        longint      start;
+        strays = address_strays;
+        @(negedge clk);
+        stray_at_address = 1'b1;
+        start = cycle;
+        while (address_strays == strays && cycle - start < 2000) begin
+            @(negedge clk);
+        end
+        stray_at_address = 1'b0;
+        if (address_strays == strays) begin
+            fail("bench setup: no stray beat at the address handshake of a read");
+        end
     endtask
 
     // FIGURES
@@ -1085,42 +1168,111 @@ module swf_tb;
     endtask
 
     // TEST: FOUR CAMERAS AT THE ASSUMED ROUND TRIP
-    task automatic test_cameras();
-        int     rounds;
-        int     count;
-        int     peak;
-        longint cycles;
-        int     reference_set [8];
+    // Each kind of traffic runs and is timed on its own, after the windows
+    // and reads of the kind before it have ended, so that a slow kind cannot
+    // hide behind a fast one. The figure is that of the worst kind.
+    longint camera_worst_cycles;
+    int     camera_worst_windows;
 
+    // Runs of 24 blocks, cameras in turn, each block as reference 0 and then
+    // reference 1. The first run of a camera starts with its frame start.
+    task automatic camera_runs(input string kind, input int first_block [$], input int block_row [$]);
+        int     first;
+        int     count;
+        int     camera;
+        longint cycles;
+
+        first = model.accepted;
+        foreach (first_block[run]) begin
+            camera = run % 4;
+            for (int block = 0; block < 24; block++) begin
+                push_request(2 * camera, first_block[run] + block, block_row[run], run < 4 && block == 0);
+                push_request(2 * camera + 1, first_block[run] + block, block_row[run]);
+            end
+        end
+        wait_quiet();
+
+        count = 48 * first_block.size();
+        cycles = window_last_beat[first + count - 1] - window_last_beat[first];
+        $display("cameras: %s, %0d runs of 24 blocks, %s cycles a window", kind, first_block.size(),
+                 cycles_text(cycles, count - 1));
+        if (cycles > window_budget_cycles() * (count - 1)) begin
+            fail($sformatf("four cameras, %s, took %0d cycles for %0d windows, over %0d a window", kind, cycles,
+                           count - 1, window_budget_cycles()));
+        end
+        if (camera_worst_windows == 0 || cycles * camera_worst_windows > camera_worst_cycles * (count - 1)) begin
+            camera_worst_cycles = cycles;
+            camera_worst_windows = count - 1;
+        end
+    endtask
+
+    // Parameters in the formats of the specification: 2^-16 for h0 to h5
+    // and 2^-32 for h6 and h7.
+    function automatic slot_t motion_slot(input int slot, input real h [6], input int h6);
+        slot_t value;
+        value = shift_slot(slot_base(slot), 0, 0);
+        for (int i = 0; i < 6; i++) begin
+            value.h[i] = 32'(longint'(h[i] * 65536.0));
+        end
+        value.h[6] = 32'(h6);
+        value.h[7] = '0;
+        return value;
+    endfunction
+
+    task automatic test_cameras();
+        int  peak;
+        int  reference_set [8];
+        int  first_block [$];
+        int  block_row [$];
+        real shift [4][2];
+        real gyro [8][6];
+
+        camera_worst_cycles = 0;
+        camera_worst_windows = 0;
+
+        // runs spread over the picture
         reference_set = '{1, 0, 2, 3, 0, 1, 3, 2};
         for (int slot = 0; slot < 8; slot++) begin
             configure_slot(slot, reference_set[slot]);
         end
         commit(8'hFF);
+        first_block = '{16, 21, 26, 31};
+        block_row = '{8, 22, 36, 50};
+        camera_runs("spread runs", first_block, block_row);
 
-        rounds = 1;
-        for (int round = 0; round < rounds; round++) begin
-            for (int camera = 0; camera < 4; camera++) begin
-                for (int block = 0; block < 24; block++) begin
-                    push_request(2 * camera, 16 + 5 * camera + 24 * round + block, 8 + 14 * camera,
-                                 round == 0 && block == 0);
-                    push_request(2 * camera + 1, 16 + 5 * camera + 24 * round + block, 8 + 14 * camera);
-                end
-            end
+        // equal motion: one shift for both references of a camera, a quarter
+        // pixel off the whole, so that every window has 17 x 11 tiles
+        shift = '{'{4.25, -28.75}, '{-6.75, -1.75}, '{-57.75, 39.25}, '{-27.75, -18.75}};
+        for (int slot = 0; slot < 8; slot++) begin
+            write_slot(slot, motion_slot(slot, '{1.0, 0.0, shift[slot / 2][0], 0.0, 1.0, shift[slot / 2][1]}, 0));
         end
-        wait_quiet();
+        commit(8'hFF);
+        first_block = '{9, 46, 15, 75};
+        block_row = '{5, 28, 58, 22};
+        camera_runs("equal motion", first_block, block_row);
 
-        count = 192 * rounds;
-        cycles = window_last_beat[count - 1] - window_last_beat[0];
+        // gyro motion: each reference with its own rotation and zoom
+        gyro = '{'{1.0052, 0.0079, 7.11, -0.0079, 1.0052, -9.08},
+                 '{1.0049, -0.0094, -5.09, 0.0094, 1.0049, -4.11},
+                 '{1.0084, 0.0016, -14.96, -0.0016, 1.0084, -8.24},
+                 '{1.0007, 0.0104, 8.41, -0.0104, 1.0007, 10.51},
+                 '{1.0007, -0.0138, 7.19, 0.0138, 1.0007, -8.60},
+                 '{0.9910, -0.0028, -7.52, 0.0028, 0.9910, -1.47},
+                 '{1.0062, -0.0038, 11.51, 0.0038, 1.0062, 11.94},
+                 '{1.0014, -0.0130, -14.28, 0.0130, 1.0014, -3.91}};
+        for (int slot = 0; slot < 8; slot++) begin
+            write_slot(slot, motion_slot(slot, gyro[slot], 1696));
+        end
+        commit(8'hFF);
+        first_block = '{9, 95, 69, 81};
+        block_row = '{9, 29, 61, 22};
+        camera_runs("gyro motion", first_block, block_row);
+
         read_look_peak(peak);
-        $display("FIGURE camera_cycles_per_window %s", cycles_text(cycles, count - 1));
+        $display("FIGURE camera_cycles_per_window %s", cycles_text(camera_worst_cycles, camera_worst_windows));
         $display("FIGURE camera_round_trip_cycles %0d", round_trip);
         $display("FIGURE lookahead_occupancy %0d", peak);
         $display("reads %0d, peak outstanding %0d", reads_total, peak_outstanding);
-        if (cycles > window_budget_cycles() * (count - 1)) begin
-            fail($sformatf("four cameras took %0d cycles for %0d windows, over %0d a window",
-                           cycles, count - 1, window_budget_cycles()));
-        end
         check_core_registers();
     endtask
 
@@ -1147,6 +1299,12 @@ module swf_tb;
             push_request(1, 40 + block, 20);
         end
         push_request(2, 40, 29, 1'b1);
+
+        // stray beats at the address handshake of a read on their ID
+        for (int i = 0; i < 3; i++) begin
+            wait_cycles(400);
+            send_address_stray();
+        end
         wait_quiet();
         error_per_mille = 10'd0;
         rlast_error_per_mille = 10'd0;
@@ -1161,6 +1319,7 @@ module swf_tb;
         if (total_error_beats == 0 || total_stray_beats < 3) begin
             fail("bench setup: no error or stray beats were sent");
         end
+        $display("dram: %0d stray beats at the address handshake of a read on their ID", address_strays);
         if (peak_outstanding < 16) begin
             fail($sformatf("bench setup: only %0d reads outstanding with faulty data", peak_outstanding));
         end
@@ -1641,6 +1800,7 @@ module swf_tb;
         check_core_registers();
 
         scan_mode_resets();
+        commit_in_core_reset();
     endtask
 
     // RESETS WITH THE SYNCHRONIZERS BYPASSED
@@ -1725,12 +1885,12 @@ module swf_tb;
         check_core_registers();
         check_all_registers();
 
-        // back to functional mode through both resets
+        // back to functional mode through both resets, the core idle
         @(negedge clk);
         scan_mode = 1'b0;
         wait_cycles(4);
         lite_reset_pulse(4);
-        core_reset_pulse(8);
+        core_reset_with_request(8);
         repeat (4) @(posedge lite_clk);
         check_all_registers();
         configure_slot(0, 1);
@@ -1738,6 +1898,131 @@ module swf_tb;
         push_request(0, 73, 30, 1'b1);
         wait_quiet();
         check_core_registers();
+    endtask
+
+    // COMMIT WHILE THE CORE IS IN RESET
+    // A commit whose B response comes while the core is held in reset takes
+    // effect when the reset ends, so COMMIT reads 1 and the next frame start
+    // copies the slot. The first B comes with rst_n low, the second at the
+    // first edge after rst_n rises, while the synchronizer still holds the core.
+    task automatic commit_in_core_reset();
+        int          delay;
+        logic [1:0]  response;
+        logic [39:0] base;
+        longint      start;
+
+        for (int step = 0; step < 2; step++) begin
+            start = cycle;
+            while (req_ready !== 1'b1 && cycle - start < 1000) begin
+                @(posedge clk);
+            end
+            base = slot_base(0) + 40'(step + 1) * 40'h0040_0000;
+            configure_slot(0, 1 + step, 1280, 720, base);
+            measure_write_response(delay);
+            core_reset_fall();
+            if (step == 0) begin
+                repeat (4) @(posedge clk);
+                lite_write(ADDR_COMMIT, 32'h0000_0001, 4'hF, 0, response);
+                repeat (4) @(posedge clk);
+                core_reset_rise();
+            end else begin
+                repeat (8) @(posedge clk);
+                commit_at_core_release(delay, response);
+            end
+            void'(model.write(ADDR_COMMIT, 32'h0000_0001, 4'hF));
+            if (response !== RESP_OKAY) begin
+                fail($sformatf("COMMIT written in the core reset: response %b", response));
+            end
+
+            start = cycle;
+            while (req_ready !== 1'b1 && cycle - start < 64 + 40) begin
+                @(posedge clk);
+            end
+            reg_check(ADDR_COMMIT);
+            push_request(0, 12 + step, 8, 1'b1);
+            wait_quiet();
+            check_core_registers();
+        end
+    endtask
+
+    // Lite edges from the edge that takes AW and W together to the edge that
+    // presents B (0 when it is the same edge), on a COMMIT write of 0.
+    task automatic measure_write_response(output int delay);
+        logic [1:0] response;
+        @(posedge lite_clk);
+        @(negedge clk);
+        s_axil_awaddr = ADDR_COMMIT;
+        s_axil_wdata = '0;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b0;
+        if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1) begin
+            fail("bench setup: AW or W not ready for the timed write");
+        end
+        @(posedge lite_clk);
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        delay = 0;
+        while (s_axil_bvalid !== 1'b1 && delay < 8) begin
+            @(posedge lite_clk);
+            @(negedge clk);
+            delay++;
+        end
+        s_axil_bready = 1'b1;
+        @(posedge lite_clk);
+        response = s_axil_bresp;
+        @(negedge clk);
+        s_axil_bready = 1'b0;
+        if (response !== model.write(ADDR_COMMIT, '0, 4'hF) || delay == 8) begin
+            fail($sformatf("COMMIT write of 0: response %b after %0d lite_clk edges", response, delay));
+        end
+    endtask
+
+    // AW and W of a COMMIT write of 1 go together, and rst_n rises in the
+    // cycle before the edge that presents B.
+    task automatic commit_at_core_release(input int delay, output logic [1:0] response);
+        @(posedge lite_clk);
+        @(negedge clk);
+        s_axil_awaddr = ADDR_COMMIT;
+        s_axil_wdata = 32'h0000_0001;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1) begin
+            fail("bench setup: AW or W not ready for the write at the core release");
+        end
+        fork
+            begin
+                @(posedge lite_clk);
+                @(negedge clk);
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid = 1'b0;
+            end
+            begin
+                repeat (1 + 2 * delay) @(posedge clk);
+                core_reset_rise();
+                if (s_axil_bvalid !== 1'b0) begin
+                    fail("bench setup: B presented before rst_n rose");
+                end
+                @(negedge clk);
+                if (s_axil_bvalid !== 1'b1) begin
+                    fail("bench setup: B not presented at the first edge after rst_n rose");
+                end
+            end
+        join
+        response = 2'bxx;
+        for (int waited = 0; waited < 200; waited++) begin
+            @(posedge lite_clk);
+            if (s_axil_bvalid && s_axil_bready) begin
+                response = s_axil_bresp;
+                break;
+            end
+        end
+        @(negedge clk);
+        s_axil_bready = 1'b0;
     endtask
 
     // TEST: AXI4-LITE RESET ALONE IN MID-TRAFFIC
@@ -1773,7 +2058,7 @@ module swf_tb;
             @(posedge clk);
         end
 
-        lite_reset_pulse(6);
+        lite_reset_with_access(6);
 
         // access in the first cycle after the reset ends
         repeat (3) @(posedge lite_clk);
@@ -2176,16 +2461,16 @@ module swf_tb;
     function automatic longint case_cycle_limit(input string name);
         case (name)
             "workload":   return 21000;
-            "cameras":    return 162000;
-            "dram":       return 28000;
+            "cameras":    return 463000;
+            "dram":       return 27000;
             "stalls":     return 23000;
             "swaps":      return 41000;
             "registers":  return 34000;
-            "core_reset": return 57000;
-            "lite_reset": return 24000;
+            "core_reset": return 65000;
+            "lite_reset": return 25000;
             "edges":      return 38000;
-            "protocol":   return 93000;
-            "random":     return 28000;
+            "protocol":   return 91000;
+            "random":     return 26000;
             "capacity":   return 53000;
             default: begin
                 $display("BENCH ERROR: no cycle limit for run %s", name);
@@ -2241,6 +2526,7 @@ module swf_tb;
         rlast_error_per_mille = 10'd0;
         stray_per_mille = 10'd0;
         stray_request = 1'b0;
+        stray_at_address = 1'b0;
         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
         round_trip = round_trip_cycles();
         core_sync1 = 1'b1;
