@@ -399,3 +399,83 @@ yet.
        and 48 and a swap of slot 4 while its size-0 window streams, every
        pixel against the model; passes on ``swf_metal``, and every size-0
        window fails on the RTL of ``swf_eco``
+
+Function fixes after release 1.3
+--------------------------------
+
+Four faults of the released function were mended in the base RTL, so that
+every level carries them: the victim choice (specification, Victim choice),
+commits written while the core is in reset, ready and valid outputs in the
+first cycle of a reset, and a stray beat at its ID's address handshake. One
+reviewer who had no part in the mends read the requirements, the
+specification, the interface and the changed RTL, ran the bench and directed
+cases in the simulator and placed timing on the first layout, and tried to
+break them. Results are those of the runs named in ``runs/fixes.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The bench still expected the ready and valid outputs to fall after the
+       third edge of a reset, so ``core_reset`` and ``capacity`` failed on
+       the mended RTL (``m_axi_rready`` low out of reset).
+     - serious
+     - The bench's reset windows count from the second edge, for both
+       domains, and a request and AXI4-Lite accesses in the cycle after that
+       edge must not be taken.
+     - ``core_reset`` and ``lite_reset`` with accesses in the cycle after the second edge; fail on release 1.3's RTL, pass on the mended RTL
+   * - DR-36
+     - In ``scan_mode`` the synchronizers are bypassed, so the reset port
+       reaches the gated ready and valid outputs at once, and ``win_valid``
+       fell within a cycle while ``win_ready`` was low.
+     - minor
+     - Test mode only. The specification states it (Clocks, resets and
+       modes), and the bench's scan-mode part of ``core_reset`` expects it.
+     - the scan-mode part of ``core_reset``; pass
+   * - DR-37
+     - Two ``COMMIT`` writes of one slot during a core reset flipped its
+       toggle twice while the seen copy held, so the change vanished and the
+       next frame start reported a missed swap.
+     - serious
+     - The seen copy follows the toggles in every cycle, and changes seen
+       while the core alone is in reset are held and applied when it ends.
+     - ``core_reset``: two commits of one slot in the core reset; pass
+   * - DR-38
+     - The scrubber's compare tree wrote the hint registers directly: 791 ps
+       of logic from the scrub counter through the 64-to-1 read of the set's
+       numbers, the worst setup path of the first layout at global route
+       (+22.9 ps).
+     - minor
+     - The tree's result is registered and the hint written a cycle after
+       the visit, when the scrubber's next select marks the visited set.
+     - sign-off timing of layout 9 and the later levels (``runs/fixes.rst``)
+   * - DR-39
+     - ``m_axi_rid`` fed a 16-to-1 read of the busy flags ahead of a register,
+       a third exception to registering every port at the block edge.
+     - minor
+     - The beat's edge registers the address handshake of that edge and its
+       ID, and a beat on that ID is dropped as a stray. ``m_axi_rid`` goes
+       only to its register.
+     - ``dram`` and ``core_reset`` with stray beats at the handshake edge; fail on release 1.3's RTL, pass on the mended RTL
+   * - DR-40
+     - The recorded figures, the specification's cell count and the
+       interface's run figures were those of release 1.3, so sign-off's
+       record check would fail.
+     - minor
+     - New full sign-off runs recorded, and the documents carry the new
+       figures.
+     - ``runs/signoff.csv`` and ``runs/fixes.rst``
+   * - DR-41
+     - No test checks the victim rule's details. A mutant that drops the
+       order between lines cleared at earlier visits and at this visit gave
+       501.3 cycles a window and passed the four-camera run; reversing the
+       order (736) and a hint held at 0 (639) failed it.
+     - minor
+     - None in this change; listed under the open items of the README.
+     - not covered

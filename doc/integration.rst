@@ -101,7 +101,9 @@ The memory macros have a typical view only, which stands in at every corner
 with a derate of 10% where the cells get 5%. Every figure that rests on them
 is an estimate: the block's internal paths into and out of the macros, its
 power and its supply drop. No port path passes through a macro, because every
-port is registered at the block edge.
+port is registered at the block edge, apart from the ready inputs and the
+reset gating of the ready and valid outputs (Achernar-SWF interface, Ports),
+which add logic beside the port register but no macro.
 
 Each model is written in a session of its own from the routed block, its
 parasitics and the functional constraints without the port drivers, so that
@@ -220,9 +222,10 @@ Resets
 
 Both resets are active low and may be asserted and released at any time,
 because each port feeds only the first stage of a two-flop synchronizer in
-its own domain. A reset takes effect two cycles of its own clock after the
-port falls and ends two cycles after it rises. Both clocks must run while
-either reset is asserted, for at least 4 ``lite_clk`` cycles.
+its own domain. Each reset takes effect at the second rising edge of its own
+clock after the port falls, and no port of its domain takes a transfer after
+that edge. It ends at the second rising edge after the port rises. Both clocks
+must run while either reset is asserted, for at least 4 ``lite_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +251,11 @@ still arrives afterwards is dropped and counted as a stray beat.
 At power-up we assert both resets with both clocks running and release them
 in either order. ``req_ready`` rises about 67 cycles after ``rst_n`` rises,
 once the tag sets are cleared. Firmware then programs and commits the slots,
-and the scheduler's first request of each camera must set ``frame_start``. After ``rst_n`` alone, firmware commits every slot again
-before the next frame start, because the active copies and the committed
-flags are cleared. After ``lite_rst_n`` alone, it programs and commits the
-slots again.
+and the scheduler's first request of each camera must set ``frame_start``.
+After ``rst_n`` alone, firmware commits every slot again before the next frame
+start, because the active copies and the committed flags are cleared. A commit
+written while the core is in reset counts, and applies when the reset ends.
+After ``lite_rst_n`` alone, it programs and commits the slots again.
 
 Port budgets and loads
 ----------------------
@@ -317,7 +321,7 @@ they reach only the first synchronizer stage, bound at 909 ps, so the SoC's
 reset nets need no timing to either clock.
 
 In shift mode both clocks run at 10 ns. The scan ports then have 3.0 ns of
-input and output delay and every other port 320 ps.
+input and output delay and every other port keeps its functional budget.
 
 Scheduler
 ---------
@@ -326,7 +330,8 @@ The CTU scheduler must send each camera's blocks in runs of at least 24
 consecutive blocks of one block row, with each block's two references back
 to back (reference 0, then reference 1). The cache then keeps the tiles that
 neighbouring blocks share, and four cameras are served within 561 cycles a
-window. The base measured 543.2 cycles a window at runs of 24 blocks. A
+window. At runs of 24 blocks the four-camera run measured at most 512.9
+cycles a window, inside the picture and along its edges. A
 scheduler that rotates the cameras block by block leaves nothing in the
 cache to reuse and misses the rate.
 

@@ -8,10 +8,11 @@ are in the specification (Achernar-SWF specification).
 Ports
 -----
 
-Every port is registered at the block edge. The ready inputs (``win_ready``,
-``m_axi_arready``, ``s_axil_bready``, ``s_axil_rready``) are the exception:
-each drives the load enable of its interface's output register directly, so
-that a beat is never lost or repeated.
+Every port is registered at the block edge, with two exceptions. The ready
+inputs (``win_ready``, ``m_axi_arready``, ``s_axil_bready``,
+``s_axil_rready``) each drive the load enable of their interface's output
+register directly, so that a beat is never lost or repeated. The ready and
+valid outputs are gated with their domain's reset (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,10 @@ Block requests
 --------------
 
 A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are
-both high. ``req_ready`` is low in reset and while the tag sets are cleared
-after ``rst_n`` is released, and rises about 67 cycles after the release.
+both high. The link follows the AXI4-Stream handshake: once ``req_valid`` is
+high, it stays high, and ``req_data`` stays unchanged, until the transfer.
+``req_ready`` is low in reset and while the tag sets are cleared after
+``rst_n`` is released, and rises about 67 cycles after the release.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +122,17 @@ not read.
 The CTU scheduler must send each camera's blocks in runs of at least 24
 consecutive blocks of one block row, with each block's two references back to
 back (reference 0, then reference 1). The first block of a run brings up to
-374 new tiles and each further block about 88. The refill engine keeps 16
-reads in flight, and in the four-camera traffic run a read carries 1.7 tiles
-on average (two neighbouring tiles where both miss), so it fetches about 0.095
-tiles a cycle at the 250 ns round trip, or 53 tiles in 561 cycles. A run of
+374 new tiles and each further block about 88, because the victim choice
+keeps the tiles that neighbouring windows share in the cache (specification,
+Victim choice). The refill engine keeps 16 reads in flight, and in the
+four-camera traffic run a read carries 1.7 tiles on average (two neighbouring
+tiles where both miss), so it fetches about 0.095 tiles a cycle at the 250 ns
+round trip, or 53 tiles in 561 cycles. A run of
 ``N`` blocks needs ``(374 + 88 (N - 1)) / 2N`` tiles a window, which falls to
-53 at 16 blocks. The traffic run measured 565 cycles a window at 16 blocks and
-545 at 24, so 24 is the shortest run that holds the four-camera rate with
-margin. A scheduler that rotates cameras block by block leaves nothing in the
-cache to reuse and misses the rate.
+53 at 16 blocks, so runs of 24 blocks hold the four-camera rate with margin. The rate holds for homographies within 1 degree of rotation and 1% of
+zoom, with shifts of up to 64 pixels, each reference on its own. A scheduler
+that rotates cameras block by block leaves nothing in the cache to reuse and
+misses the rate.
 
 Search windows
 --------------
@@ -138,8 +143,11 @@ left. ``win_last`` is high on beat 319 only. Beat ``k`` of row ``y`` holds the
 ``px + 32k``, pixel ``i`` of the beat in ``win_data[8i+7:8i]``. ``px`` and
 ``py`` are defined in the specification (Window placement). A beat is
 transferred in a cycle in which ``win_valid`` and ``win_ready`` are both high.
-``win_valid`` is low in reset and in the first cycle after it. A window on a
-hit stream follows the previous one with no idle cycle.
+The link follows the AXI4-Stream handshake: outside reset, once ``win_valid``
+is high, it stays high, and ``win_data`` and ``win_last`` stay unchanged,
+until the transfer. ``win_valid`` is low in reset and in the first cycle
+after it. A window on a hit stream follows the previous one with no idle
+cycle.
 
 Tile reads
 ----------
@@ -156,9 +164,12 @@ cycle after the reset ends.
 - ``rlast`` must be set on the last beat of each read. A beat on which it is
   wrong is counted as an error beat in the same way, and a beat with both
   faults counts once. The read ends after its own number of beats.
-- A beat whose ID has no read outstanding is dropped, sets
-  ``STATUS.stray_beat`` and counts in ``STRAY_COUNT``. This covers responses
-  to reads issued before a core reset.
+- An ID counts as outstanding from the first ``clk`` edge after its address
+  handshake. A beat whose ID has no read outstanding is dropped, sets
+  ``STATUS.stray_beat`` and counts in ``STRAY_COUNT``. This covers a beat
+  that transfers at the edge of its ID's address handshake, which cannot
+  answer that read (AXI4 read transaction dependencies), and responses to
+  reads issued before a core reset.
 
 Registers
 ---------
@@ -169,7 +180,8 @@ apply to every writable register. An address that is not listed, or whose
 bits ``[1:0]`` are not zero, reads 0 and returns SLVERR, and a write to it is
 ignored with SLVERR. A write to a
 read-only register is ignored and returns OKAY. A read and a write of one
-register that complete in the same cycle return the value before the write.
+register whose R and B responses are presented at the same ``lite_clk`` edge
+return the value before the write.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +239,7 @@ register that complete in the same cycle return the value before the write.
      - ``BASE_LO`` of slot ``n``
      - RW
      - 0
-     - ``[31:6]`` reference base address bits 31 to 6; ``[5:0]`` read 0
+     - ``[31:6]`` reference base address bits 31 to 6
    * - ``0x124 + 0x40 n``
      - ``BASE_HI`` of slot ``n``
      - RW
@@ -237,17 +249,19 @@ register that complete in the same cycle return the value before the write.
      - ``WIDTH`` of slot ``n``
      - RW
      - 0
-     - ``[11:3]`` picture width in pixels; ``[2:0]`` read 0
+     - ``[11:3]`` picture width in pixels
    * - ``0x12C + 0x40 n``
      - ``HEIGHT`` of slot ``n``
      - RW
      - 0
-     - ``[11:3]`` picture height in pixels; ``[2:0]`` read 0
+     - ``[11:3]`` picture height in pixels
    * - ``0x130 + 0x40 n``
      - ``PITCH`` of slot ``n``
      - RW
      - 0
-     - ``[19:6]`` bytes of one padded tile row; other bits read 0
+     - ``[19:6]`` bytes of one padded tile row
+
+Bits that the table does not name read 0, and writes to them are ignored.
 
 Slot ``n`` (0 to 7) is the reference index: camera ``n >> 1``, reference
 ``n[0]``. Registers 0x100 to 0x133 plus 0x40 n are the shadow copy. The core
@@ -269,14 +283,25 @@ accepted.
 Where requests meet on one resource:
 
 - A commit takes effect in the core at the first ``clk`` edge after the
-  ``lite_clk`` edge that presents its B response. A frame-start request evaluated within two cycles of that may or
-  may not see it: the order is free, and the slot is then either copied or
-  reported as a missed swap.
+  ``lite_clk`` edge that presents its B response. A frame-start request sees
+  every commit that took effect at or before its handshake, and none that
+  takes effect after its window's first beat. For a commit in between, the
+  order is free, and the slot is either copied or reported as a missed swap.
+- The committed flags are core-domain state. A ``COMMIT`` write whose B
+  response is presented at or after the ``clk`` edge at which the core reset
+  takes effect, and before the reset ends, is kept. Its flags are applied at
+  the first ``clk`` edge after the core reset ends, and ``COMMIT`` reads them
+  from then. A commit whose B response came earlier is cleared by the reset.
 - A shadow write that completes in the cycle of a swap of its slot is not
   copied; the swap takes the value before the write. Firmware must write a
   slot only while its committed flag is clear.
-- A ``STATUS`` clear and a new event on the same bit in one cycle leave the
-  bit set.
+- A ``STATUS`` clear takes effect at the first ``clk`` edge after the
+  ``lite_clk`` edge that presents its B response. An R beat that sets
+  ``read_error`` or ``stray_beat`` and transfers at the ``clk`` edge before
+  that one or later leaves its bit set, and the bit of an earlier one is
+  cleared. A missed swap or degenerate denominator is recorded while its
+  request is evaluated, so a clear that takes effect between the request's
+  handshake and its window's first beat may or may not leave it set.
 - A lookup of a tile whose fill is still in flight is a hit. The window waits
   for that fill, so it never streams stale data.
 - Windows of one camera in flight at a frame start finish with the slot that
@@ -287,17 +312,26 @@ Resets
 
 - ``rst_n`` alone ends every window and read in flight and clears the cache,
   the active copies, the committed flags, ``STATUS`` and the counters of the
-  core domain. The shadow registers keep their values. No port of the core
-  domain takes a transfer in reset (``req_ready``, ``win_valid``,
-  ``m_axi_arvalid`` and ``m_axi_rready`` are low). The memory system must drop
-  reads that were outstanding, and any beat that still arrives is dropped as a
-  stray beat.
-- ``lite_rst_n`` alone resets the AXI4-Lite slave (all its ready and valid
-  outputs low in reset) and the shadow registers, and clears the committed
-  flags. The core keeps running with its active copies. ``STATUS`` and the
-  counters are not cleared.
-- Each reset takes effect two cycles of its own clock after the port falls and
-  ends two cycles after it rises. Both clocks must run during a reset.
+  core domain. A ``COMMIT`` write during the core reset is kept, as given
+  under Slots, commit and swap. The shadow registers keep their values. The
+  memory system must drop reads that were outstanding, and any beat that still
+  arrives is dropped as a stray beat.
+- ``lite_rst_n`` alone resets the AXI4-Lite slave and the shadow registers,
+  and clears the committed flags. The core keeps running with its active
+  copies. ``STATUS`` and the counters are not cleared. A frame start evaluated
+  before the reset takes effect copies each committed slot whole, and one
+  evaluated after it finds none committed. For a reset that takes effect
+  between the request's handshake and its window's first beat, the order is
+  free.
+- Each reset takes effect at the second rising edge of its own clock after
+  the port falls, and no port of its domain takes a transfer after that edge.
+  It ends at the second rising edge after the port rises. Both clocks must run
+  during a reset.
+- Every ready and valid output is its port register ANDed with its domain's
+  synchronized reset, so it is low from the edge at which the reset takes
+  effect (``req_ready``, ``win_valid``, ``m_axi_arvalid`` and
+  ``m_axi_rready`` in the core domain, the ready and valid outputs of the
+  AXI4-Lite slave in the register domain).
 
 Unpadded pictures (level ``swf_eco``)
 -------------------------------------

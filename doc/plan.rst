@@ -173,7 +173,9 @@ Pins and retire
 ^^^^^^^^^^^^^^^
 
 Each of the 512 lines has a pinned flag and the sequence number of the last
-window that pinned it (6 bits, the window count modulo 64). A pinned line is
+window that pinned it (6 bits, the window count modulo 64). The scrubber's
+clear writes the number of the last window that the walker accepted. A pinned
+line is
 never a victim. A window retires when the sequencer has issued its last bank
 read. A scrubber visits one set a cycle (64 cycles a pass) and clears the
 pinned flag of each line whose window has retired, that is whose sequence
@@ -194,14 +196,30 @@ DR-3.
 Victim choice
 ^^^^^^^^^^^^^
 
-Among the unpinned ways of the set, an invalid way is taken first (lowest
-number), otherwise the first unpinned way at or after a 3-bit round-robin
-pointer that advances by one at every allocation. When every way is pinned
-the walker stalls until the scrubber frees one. A stalled P1 reads its set
-again at every edge, with the scrubber's clears of that cycle folded into its
-pin mask, because a held first read would let a later pin go unseen (the tag
-pipeline model finds a pinned victim otherwise). The protocol itself leaves the
-victim policy free: any unpinned way is safe.
+On a miss the walker takes, among the unpinned ways of the set, the lowest
+invalid way. Otherwise it takes the way named by the set's victim hint, or,
+when a pin has taken that way since the hint was set, the next unpinned way
+after it in way order (way 7 is followed by way 0).
+
+The scrubber sets the hint of each set it visits to the oldest way that is
+unpinned after the visit. A line cleared at an earlier visit is older than one
+cleared at this visit, because its window retired first. Lines cleared at
+earlier visits are ordered by the number that their clear wrote, and lines
+cleared at this visit by the number of their last pin, both counted back from
+the next window to open, modulo 64. Ties go to the lowest way. The hint thus
+names the line whose last window retired first, up to ties between lines
+cleared while the walker accepted no window, and a line unused for 64 windows
+or more may count as recent. The hint is written in the cycle after the
+visit, so it is at most 65 cycles old when it is read in P1. The tile figures
+under Sizes and margins and the run figures of the interface assume that the
+tiles shared by neighbouring windows stay cached, and this rule is what keeps
+them there.
+
+When every way is pinned the walker stalls until the scrubber frees one. A
+stalled P1 reads its set again at every edge, with the scrubber's clears of
+that cycle folded into its pin mask, because a held first read would let a
+later pin go unseen (the tag pipeline model finds a pinned victim otherwise).
+The protocol itself leaves the victim policy free: any unpinned way is safe.
 
 Fills and the done count
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -221,8 +239,8 @@ Tag pipeline
 
 - P0 registers the set index and tag of the next tile.
 - P1 is the tag read: both arrays are read, the 8 tags are compared, hit,
-  way and victim are chosen (with the pin state of the set), and all are
-  registered at the end of P1.
+  way and victim are chosen (with the pin state and the victim hint of the
+  set), and all are registered at the end of P1.
 - P2 writes the set: on a miss the victim's tag (through the write mask), in
   every case the pin and sequence number of the line, the way into the way
   map, and on a miss the fill request.
@@ -247,11 +265,14 @@ bypasses act only between the frame-start sweep and the first lookups of the
 window behind it. They are kept, because the sweep and the tag clear after
 reset use the same pipeline.
 
-The refill request is built in P2. Two misses in consecutive P2 cycles pair
-into one read when they are ``(tx, ty)`` and ``(tx + 1, ty)`` of one reference
-and address bits ``[11:6]`` of the first are not all ones. The request queue
-in the refill engine holds 4 reads, and a miss in P2 holds the pipeline only
-while the pending request has not been taken.
+The refill request is built in P2. A miss waits in a pending request register
+until the refill queue takes it. The next miss joins it into one read when the
+pending miss is ``(tx, ty)`` and the new one ``(tx + 1, ty)`` of the same
+reference, address bits ``[11:6]`` of the pending miss are not all ones (the
+pair does not cross a 4 KB boundary), and the queue has not yet taken the
+pending request. The request queue in the refill engine holds 4 reads, and a
+miss in P2 holds the pipeline only while the pending request has not been
+taken.
 
 Refill reads
 ^^^^^^^^^^^^
@@ -260,11 +281,10 @@ Tile ``(tx, ty)`` of a reference lies in DRAM at
 ``base + ty pitch + 64 tx``, where ``base`` (64-byte aligned) and ``pitch``
 (the bytes of one padded tile row, 64-byte aligned) come from the reference's
 slot. A read fetches one tile (4 beats of 128 bits) or two neighbouring tiles
-of one tile row (8 beats) when two consecutive misses of the walk are
-``(tx, ty)`` and ``(tx + 1, ty)`` of one reference and the pair does not cross
-a 4 KB boundary. Beat ``k`` of a tile carries row ``2k`` in bits ``[63:0]``
-and row ``2k + 1`` in bits ``[127:64]``. A read is issued only with a free ID
-(16) and free tile slots (32, two an ID), so 2 KB can be in flight. Tile slot
+of one tile row (8 beats) when two misses pair by the rule given under Tag
+pipeline. Beat ``k`` of a tile carries row ``2k`` in bits ``[63:0]`` and row
+``2k + 1`` in bits ``[127:64]``. A read is issued only with a free ID (16) and
+free tile slots (32, two an ID), so 2 KB can be in flight. Tile slot
 ``f mod 32`` holds fill ``f``, so the slots free up in fill order. Rows go to
 ``u_refill/u_rbuf0`` (even rows) and ``u_refill/u_rbuf1`` (odd rows) at
 address ``{slot, k}``. The two buffers drain independently into their
@@ -272,9 +292,12 @@ parity's banks, one row a cycle each, in any cycle in which the sequencer does
 not read that bank. Reads always win. Each parity drains in fill order, and a
 row that the bank did not accept is read from the buffer again. A fill is done
 when all eight rows are in the banks, and the done count follows one cycle
-after the second parity finishes. An ID counts as outstanding from its address
-handshake. Fill numbers and tile slots are taken when a request loads into the
-AR register.
+after the second parity finishes. An ID counts as outstanding from the first
+``clk`` edge after its address handshake. A beat that transfers at the edge of
+that handshake cannot answer the read (AXI4 read transaction dependencies), so
+it is dropped and counted as a stray beat like any beat whose ID has no read
+outstanding. Fill numbers and tile slots are taken when a request loads into
+the AR register.
 
 The design assumes a DRAM round trip of 250 ns from the address handshake to
 the first data beat, taken to the nearest whole cycle (275 cycles at 909 ps,
@@ -346,8 +369,12 @@ own domain, so assertion and release are both synchronous, and every flop of
 a domain enters and leaves reset at the same edge. Flops use synchronous
 resets, because no ASAP7 scan flop has an asynchronous reset. Every clock
 gate's enable includes its domain's reset, so a gated register still sees the
-reset edge. Both clocks must run while a reset is asserted, for at least 4
-``lite_clk`` cycles.
+reset edge. Every ready and valid output is its port register ANDed with its
+domain's synchronized reset, and is low from the edge at which the reset takes
+effect. This is the second exception to registering every port directly at the
+block edge, beside the ready inputs that drive their output register's load.
+Both clocks must run while a reset is asserted, for at least 4 ``lite_clk``
+cycles.
 
 - ``rst_n`` alone resets the whole core domain: requests, windows in flight,
   the cache tags, pins, the refill engine and its outstanding reads, the
@@ -363,8 +390,9 @@ reset edge. Both clocks must run while a reset is asserted, for at least 4
   core keeps running.
 
 In ``shift`` mode both clock ports run at 100 MHz with ``scan_mode`` and
-``scan_en`` at 1. ``scan_mode`` bypasses the reset synchronizers and
-``scan_en`` drives the test enable of every clock gate. There are 16 chains,
+``scan_en`` at 1. ``scan_mode`` bypasses the reset synchronizers, so a reset
+port reaches the flops at the next edge and the ready and valid outputs at
+once, and ``scan_en`` drives the test enable of every clock gate. There are 16 chains,
 each within one clock domain, balanced in length.
 
 Sizes and margins
@@ -386,7 +414,9 @@ Sizes and margins
      - 80 rows x 4 beats, no idle beat
    * - New tiles a window
      - about 44
-     - the next block's window moves 4 tile columns, 4 x 11
+     - the next block's window moves 4 tile columns, 4 x 11, with the shared
+       tiles kept by the victim choice, for homographies within 1 degree of
+       rotation and 1% of zoom with shifts of up to 64 pixels
    * - Fill bandwidth
      - 2 KB in flight, 360 ns
      - 32 tiles x 64 B at 44 tiles per 561 cycles
@@ -395,9 +425,10 @@ Sizes and margins
      - 909 - 320 - 27 ps to the output register enables
    * - ``LOOKAHEAD``
      - 8 records
-     - the four-camera traffic fills 3, so the lowest accepted value
+     - the four-camera traffic fills 3 records in the base and 6 in the late
+       change, so the lowest accepted value
    * - Cells after synthesis
-     - 44,104, of which 19,249 registers
+     - 45,094, of which 19,454 registers
      - at ``LOOKAHEAD`` = 8; the plan's 48,000 assumed 16 records
 
 Unit interfaces
@@ -543,10 +574,10 @@ aligned). Clamped tile ``(tx', ty')`` is read at::
 
     BASE + (ty' - 8) PITCH + 64 (tx' - 8)
 
-so every read lies inside the stored picture. Two consecutive misses pair into
-one read under the base rule, applied to clamped coordinates. Repeats of a
-clamped tile hit, so no pair passes the picture's east edge, and the 4 KB rule
-is unchanged.
+so every read lies inside the stored picture. Two misses pair into one read
+under the base rule (Tag pipeline), applied to clamped coordinates. Repeats of
+a clamped tile hit, so no pair passes the picture's east edge, and the 4 KB
+rule is unchanged.
 
 Row read
 ^^^^^^^^
