@@ -153,12 +153,61 @@ decided something is named in the last column.
      - 0
      - 11,606
      - Metal-only revision
+   * - Layout 7
+     - GDS; sign-off without the function checks; slew failed on 37 scan enable pins
+     - +37.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 11,744
+     - Function fixes
+   * - Layout 8
+     - GDS; sign-off slack and electrical only, both passed
+     - +38.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not recorded
+     - Function fixes
+   * - Layout 9
+     - GDS; project's own checks passed; sign-off stopped with the session
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0 (router)
+     - not recorded
+     - Function fixes
+   * - Change run 10 (on layout 9)
+     - GDS; sign-off without the function checks, every layout check passed; bench check passed
+     - +36.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 11,682
+     - Function fixes
+   * - Metal run 4 (on change run 10)
+     - GDS; sign-off without the function checks, every layout check passed; bench check passed
+     - +36.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 11,682
+     - Function fixes
 
 Layouts 1 and 2 were built from the RTL of commit 49b3849, layout 3 from that
 of commit 78b6135 and layouts 4 to 6 from that of commit 79f0383. Layout 5's
 grid is that of commit b960946. Layout 6 is the base's fixed outline with the
 hold margins of commit 64ecfd9. The change runs start from layout 6's final
-database, and the metal runs from change run 8's.
+database, and metal runs 1 and 2 from change run 8's. Layouts 7 and 8 were
+built from a first form of the function fixes, and layout 9 from the RTL of
+commit 07828d2 with the flow of commit 94aa0fc; change run 10 and metal run 4
+follow it. Change run 9 and metal run 3, on layout 8, were built but not
+judged.
 
 Records
 -------
@@ -195,6 +244,10 @@ Records
    * - ``speed_study.rst``
      - what the 1.2 GHz speed grade must fix: timing of the revision's layout
        at 833 ps, its synthesis and outline at 833 ps, and its four-camera run
+   * - ``fixes.rst``
+     - the four function fixes after release 1.3: faults, causes, the victim
+       hint's cost, layouts 7 to 9 with change run 10 and metal run 4, and
+       their sign-off
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``

@@ -1,0 +1,138 @@
+Function fixes after release 1.3
+================================
+
+Four faults of release 1.3's function were seen at the ports of
+``swf_metal`` and traced to the base RTL. We mended each in ``rtl/``, so that
+all three levels carry the mend, and laid the three levels out again from the
+mended RTL with the flow of release 1.3: a new base layout, the late change's
+stage on its final database and the metal-only stage on the change's. No
+script of the change or of the revision became unneeded, and every one of
+them ran in the build.
+
+Faults, causes and fixes
+------------------------
+
+Victim choice
+    A miss took the first unpinned way after one 3-bit round-robin pointer
+    shared by all 64 sets, and every scrubber clear rewrote the line's
+    sequence number with the current window's. The choice therefore knew
+    nothing of age, and lines that the next windows of a run still needed were
+    evicted and read again. Runs of 24 blocks inside the picture, both
+    references of a block with one motion and windows off the tile grid
+    (17 x 11 tiles), gave 565.6 to 576.9 cycles a window against 561, with
+    about 11% of the tiles read twice. The scrubber now writes a 3-bit victim
+    hint for each set it visits: the unpinned way whose last window retired
+    first (specification, Victim choice). A miss takes the lowest invalid way,
+    else the hinted way, else the next unpinned way after it. The compare tree
+    is registered and the hint written a cycle after the visit.
+
+``COMMIT`` in core reset
+    The seen copy of the commit toggles followed them also in the core reset,
+    while the committed flags were held clear, so a commit written then was
+    consumed and lost, and the next frame start read a size-0 window from
+    address 0. Changes seen while the core alone is in reset are now held and
+    applied at the first edge after it ends. A first form that held the seen
+    copy instead lost two commits of one slot, whose toggles cancel (DR-37).
+
+Ports in reset
+    Each ready and valid register was cleared by its domain's synchronized
+    reset, so it fell one edge after the reset took effect, and a request
+    presented in that cycle was taken and gave no window. Each output is now
+    its register ANDed with that reset.
+
+Stray beat at its handshake
+    A beat transferred at the same edge as its ID's address handshake was
+    checked a cycle later against the busy flag that the handshake had already
+    set, and was taken as beat 0 of the new read. The beat's edge now also
+    registers that edge's address handshake and its ID, and a beat on that ID
+    is dropped and counted as a stray. A first form read the busy flags through
+    ``m_axi_rid`` ahead of a register, which put logic on a port (DR-39).
+
+Area
+----
+
+The hint costs 192 flops, 64 clock gates and the compare tree. Synthesis
+gives 45,094 instances for the base against 44,104, and the starting
+utilization in the fixed outline is 56.45% against 56.0%, inside the
+floorplan check's half point (``make check-floorplan``). A per-line age read
+through a 64-to-1 multiplexer of 48 bits in P1, tried first in synthesis,
+gave 56.88% and was not used.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - Layout 7
+     - first form of the fixes
+     - every layout check of sign-off passed except slew: 37 scan enable pins
+       of the register block's clock gates at 333 ps against 320
+   * - Layout 8
+     - first form
+     - the route stage repairs the scan enable tree again on global routes;
+       slew and slack passed. Change run 9 and metal run 3 were built on it;
+       metal run 3 first stopped on the edit list's quoting of a name with
+       ``$``, mended in ``flow/metal_patch.py``
+   * - Layout 9
+     - the fixes as committed (commit 07828d2)
+     - ``make checks`` passed (shift through 16 chains, four-state, targets: SLVT 5.3%); ``make check-floorplan`` 56.45%; not judged by sign-off
+   * - Change run 10 (on layout 9)
+     - patched
+     - 2,263 cells added, 10 moved, 4,969 nets rerouted; sign-off's layout checks passed (setup +36.4 ps SS, hold +4.1 ps FF, IR 1.64%); bench check passed
+   * - Metal run 4 (on change run 10)
+     - patched twice
+     - 9 spares, 29 nets rerouted; sign-off's layout checks passed (setup +36.4 ps SS, hold +4.1 ps FF); views rebuilt, their checks passed
+
+Four-camera figure
+------------------
+
+Cycles a window from the bench's ``cameras`` run at 909 ps, runs of 24
+blocks, on release 1.3's RTL and on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Own runs
+     - Equal motion
+     - Gyro motion
+     - Figure
+   * - ``swf`` before
+     - 543.21
+     - 567.38
+     - 559.18
+     - 567.38, fails
+   * - ``swf`` after
+     - 498.93
+     - 512.81
+     - 506.97
+     - 512.81
+   * - ``swf_eco``, ``swf_metal`` before
+     - 453.23 (edge runs)
+     - 569.45
+     - 559.02
+     - 569.45, fails
+   * - ``swf_eco``, ``swf_metal`` after
+     - 433.90
+     - 512.87
+     - 505.62
+     - 512.87
+
+Sign-off's bench check (``--only lock,design,bench``) passed on ``swf``
+(512.81) and ``swf_eco`` (512.87); the revision's twelve runs passed in the
+simulator as sign-off builds them.
+
+What was not run or not checked
+-------------------------------
+
+- No full sign-off run finished at this commit: the runs of ``swf`` and
+  ``swf_metal`` were stopped with the session, and one earlier pair ran out
+  of memory beside other runs. None of the levels is signed off here.
+- Layout 9 was not judged by sign-off's layout checks.
+- Coverage, mutants and gate-level simulation did not run on the mended RTL.
+- ``make eco-checks`` and ``make metal-checks`` did not finish.
+- ``make bench-times`` and the speed grade study were not repeated.
