@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 88ee406..b4a129d 100644
+index 016fdbe..76ecbfa 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
@@ -183,7 +183,7 @@ index 88ee406..b4a129d 100644
       - 26,000
     * - ``capacity``
       - 48
-@@ -413,17 +440,31 @@ ends after 20,000 cycles.
+@@ -413,18 +440,32 @@ ends after 20,000 cycles.
       - 1,809
       - 35,078
       - 35,078
@@ -196,9 +196,10 @@ index 88ee406..b4a129d 100644
 -reads, which arrive at about 0.095 tiles a cycle against about 0.25 at 48
 -cycles, so such a run's length follows its misses more than its windows. A
 -window streams for at least 320 cycles, which bounds most runs at the 48-cycle
--round trip. The ``cameras`` run takes 288,664 of the cycles and about 20 s of
--processor time, so the twelve runs come to about 40 s together (see Four
--cameras for its length).
+-round trip. The ``cameras`` run takes 288,664 of the cycles and 19 to 36 s of
+-processor time, depending on the load of the machine, so the twelve runs
+-together take more than the 40 s at which the sign-off bench check adds its
+-note (see Four cameras for its length).
 +   * - ``lite_reset,unset_slots``
 +     - 48
 +     - 41
@@ -215,8 +216,9 @@ index 88ee406..b4a129d 100644
 +cycle against about 0.25 at 48 cycles, so such a run's length follows its
 +misses more than its windows. A window streams for at least 320 cycles, which
 +bounds most runs at the 48-cycle round trip. The ``cameras`` run takes 288,664
-+of the cycles and about 20 s of processor time, so the twelve runs come to
-+about 40 s together (see Four cameras for its length).
++of the cycles and 19 to 36 s of processor time, depending on the load of the
++machine, so the twelve runs together take more than the 40 s at which the
++sign-off bench check adds its note (see Four cameras for its length).
 +
 +The table holds ``unset_slots`` as sign-off runs it, behind ``lite_reset``. On
 +its own it takes 23 windows, 526 reads and 12,758 cycles at either period, with
@@ -225,7 +227,7 @@ index 88ee406..b4a129d 100644
  
  Edge tile in lane 4
  -------------------
-@@ -707,6 +748,57 @@ within 2,000 cycles. Each must be dropped and counted as a stray beat in
+@@ -708,6 +749,57 @@ within 2,000 cycles. Each must be dropped and counted as a stray beat in
  ``STRAY_COUNT`` and ``STATUS``, not as an error, and every window must be
  right.
  
@@ -283,7 +285,7 @@ index 88ee406..b4a129d 100644
  Readings of the interface
  -------------------------
  
-@@ -719,10 +811,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
+@@ -720,10 +812,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
    after the last swap of its camera has been seen;
  - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
    changed them;
