@@ -123,8 +123,9 @@ blocks, on release 1.3's RTL and on the mended RTL:
      - 512.87
 
 Sign-off's bench check (``--only lock,design,bench``) passed on ``swf``
-(512.81) and ``swf_eco`` (512.87); the revision's twelve runs passed in the
-simulator as sign-off builds them.
+(512.81), ``swf_eco`` (512.87) and ``swf_metal``. With four runs a kind, gyro
+motion stays under 561 on release 1.3's RTL (559.18 and 559.02), so only the
+equal-motion kind fails there.
 
 What was not run or not checked
 -------------------------------
@@ -136,3 +137,6 @@ What was not run or not checked
 - Coverage, mutants and gate-level simulation did not run on the mended RTL.
 - ``make eco-checks`` and ``make metal-checks`` did not finish.
 - ``make bench-times`` and the speed grade study were not repeated.
+- The second commit case of ``core_reset`` places its B response at the
+  first edge after ``rst_n`` rises, not at the second, where the core is
+  still held.
