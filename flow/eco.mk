@@ -21,12 +21,15 @@ eco: eco-final eco-equivalence
 
 # PATCHED SOURCES
 # The copy holds rtl/, tb/ and every other folder that a patch touches (the cases of tests/).
-# The stamp of the patched files, not the copy's date, starts synthesis again.
+# The stamp of the patched files, not the copy's date, starts synthesis again. It is written at
+# every patch, so that it stays newer than the stamp of the inputs and a patched file edited
+# after it is kept. The inputs are sorted, because find lists a folder in another order in a
+# copy of it.
 ECO_PATCHES := $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
 ECO_FOLDERS := $(sort rtl tb $(foreach patch,$(wildcard $(ECO_PATCHES)),\
                    $(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(patch))))
 
-$(ECO_BUILD)/src/inputs.sha: $(shell find $(ECO_FOLDERS) -type f) $(ECO_PATCHES) FORCE
+$(ECO_BUILD)/src/inputs.sha: $(sort $(shell find $(ECO_FOLDERS) -type f)) $(ECO_PATCHES) FORCE
 	$(content_stamp)
 
 $(ECO_BUILD)/src/patched.sha: $(ECO_BUILD)/src/inputs.sha
@@ -36,8 +39,7 @@ $(ECO_BUILD)/src/patched.sha: $(ECO_BUILD)/src/inputs.sha
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	        -d $(ECO_BUILD)/src < $$patch_file || exit 1; \
 	done
-	cat $(ECO_RTL) | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	cat $(ECO_RTL) | sha256sum > $@
 
 eco-sources: $(ECO_BUILD)/src/patched.sha
 

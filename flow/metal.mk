@@ -20,8 +20,7 @@ $(METAL_BUILD)/src/patched.sha: $(METAL_BUILD)/src/inputs.sha $(ECO_BUILD)/src/p
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	        -d $(METAL_BUILD)/src < $$patch_file || exit 1; \
 	done
-	cat $(METAL_RTL) | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	cat $(METAL_RTL) | sha256sum > $@
 
 metal-sources: $(METAL_BUILD)/src/patched.sha
 
