@@ -65,7 +65,7 @@
       "+test=edges +seed=9",
       "+test=protocol +seed=10",
       "+test=random +seed=11",
-      "+test=capacity +seed=12"
+      "+test=capacity,victim +seed=12,14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 016fdbe..76ecbfa 100644
+index e151ed9..ab81f3b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,9 +5,10 @@ The testbench ``swf_tb`` drives ``swf_top`` at its ports only and checks it
@@ -28,24 +28,20 @@ index 016fdbe..76ecbfa 100644
  
  The first beat of a read comes a set round trip after its address handshake,
  the DRAM round trip of the specification (Refill reads) at the applied period,
-@@ -105,7 +111,12 @@ from a random start state.
- Runs
- ----
- 
--Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
-+Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. A run
-+can also chain tests with a seed each, as in
-+``+test=lite_reset,unset_slots +seed=8,13``, and every test after the first
-+then starts from a core reset and the default settings. Sign-off takes twelve
-+runs at most, so the design description runs ``unset_slots`` this way, behind
-+``lite_reset``.
+@@ -109,7 +115,8 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. A run
+ can also chain tests with a seed each, as in ``+test=capacity,victim
+ +seed=12,14``, and every test after the first then starts from a core reset and
+ the default settings. Sign-off takes twelve runs at most, so the design
+-description runs ``victim`` this way, behind ``capacity``.
++description runs ``victim`` this way, behind ``capacity``, and ``unset_slots``
++behind ``lite_reset``.
  
  .. list-table::
     :header-rows: 1
-@@ -230,6 +241,16 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``.
-        new picture base. A second group of two other cameras that has to evict
-        every line and then repeats with no read.
-      - Victim choice, Pins and retire, Tag pipeline, Frame start
+@@ -241,6 +248,16 @@ description runs ``victim`` this way, behind ``capacity``.
+        that the scrubber is just clearing (see Victim choice below). The reads
+        of 128 named tiles are counted exactly.
+      - Victim choice, Pins and retire
 +   * - ``+test=unset_slots +seed=13``
 +     - Windows of slots never swapped in after ``rst_n``, three alone from a
 +       cleared cache and five between windows of swapped slots of the same
@@ -59,7 +55,7 @@ index 016fdbe..76ecbfa 100644
  
  Figures
  -------
-@@ -303,12 +324,12 @@ Run lengths
+@@ -314,12 +331,12 @@ Run lengths
  -----------
  
  Windows, reads and cycles follow from the seeds and the period alone. The table
@@ -78,7 +74,7 @@ index 016fdbe..76ecbfa 100644
  
  A run that reaches its cycle limit ends with a bench error. Each limit is 1.5
  times the longest passing run of its name, rounded up to a thousand cycles,
-@@ -318,7 +339,9 @@ finishes, and a design that keeps reading but never completes its windows is
+@@ -329,7 +346,9 @@ finishes, and a design that keeps reading but never completes its windows is
  ended by the bench at about 1.5 times the run's own time. Sign-off's mutant
  check gives each run a processor limit of its own, which was 15 to 59 s in
  release 1.3, about 10 s and five times the run's time. A stall with no progress
@@ -89,7 +85,7 @@ index 016fdbe..76ecbfa 100644
  
  .. list-table::
     :header-rows: 1
-@@ -328,6 +351,7 @@ ends after 20,000 cycles.
+@@ -339,6 +358,7 @@ ends after 20,000 cycles.
       - Windows
       - Reads
       - Cycles
@@ -97,7 +93,7 @@ index 016fdbe..76ecbfa 100644
       - Cycles with ``+long``
       - Cycle limit
     * - ``workload``
-@@ -335,6 +359,7 @@ ends after 20,000 cycles.
+@@ -346,6 +366,7 @@ ends after 20,000 cycles.
       - 24
       - 173
       - 12,676
@@ -105,7 +101,7 @@ index 016fdbe..76ecbfa 100644
       - 12,676
       - 21,000
     * - ``cameras``
-@@ -342,6 +367,7 @@ ends after 20,000 cycles.
+@@ -353,6 +374,7 @@ ends after 20,000 cycles.
       - 576
       - 14,475
       - 288,664
@@ -113,7 +109,7 @@ index 016fdbe..76ecbfa 100644
       - 288,664
       - 463,000
     * - ``dram``
-@@ -349,6 +375,7 @@ ends after 20,000 cycles.
+@@ -360,6 +382,7 @@ ends after 20,000 cycles.
       - 19
       - 743
       - 11,430
@@ -121,7 +117,7 @@ index 016fdbe..76ecbfa 100644
       - 16,730
       - 27,000
     * - ``stalls``
-@@ -357,12 +384,14 @@ ends after 20,000 cycles.
+@@ -368,12 +391,14 @@ ends after 20,000 cycles.
       - 495
       - 14,202
       - 14,202
@@ -136,7 +132,7 @@ index 016fdbe..76ecbfa 100644
       - 26,656
       - 41,000
     * - ``registers``
-@@ -370,6 +399,7 @@ ends after 20,000 cycles.
+@@ -381,6 +406,7 @@ ends after 20,000 cycles.
       - 7
       - 514
       - 17,478
@@ -144,7 +140,7 @@ index 016fdbe..76ecbfa 100644
       - 21,394
       - 34,000
     * - ``core_reset``
-@@ -377,27 +407,23 @@ ends after 20,000 cycles.
+@@ -388,27 +414,23 @@ ends after 20,000 cycles.
       - 19
       - 1,586
       - 28,428
@@ -175,22 +171,22 @@ index 016fdbe..76ecbfa 100644
       - 58,088
       - 91,000
     * - ``random``
-@@ -406,6 +432,7 @@ ends after 20,000 cycles.
+@@ -417,6 +439,7 @@ ends after 20,000 cycles.
       - 1,200
       - 16,592
       - 16,592
 +     - 16,592
       - 26,000
-    * - ``capacity``
+    * - ``capacity,victim``
       - 48
-@@ -413,18 +440,32 @@ ends after 20,000 cycles.
-      - 1,809
-      - 35,078
-      - 35,078
-+     - 35,078
-      - 53,000
+@@ -424,24 +447,38 @@ ends after 20,000 cycles.
+      - 2,116
+      - 43,532
+      - 43,532
++     - 43,532
+      - 66,000
 -
--The runs take 533,256 cycles in all, and 571,508 with ``+long``. The windows
+-The runs take 541,710 cycles in all, and 579,962 with ``+long``. The windows
 -below the picture at the end of ``edges`` (see Drain below the picture) add 9
 -windows and 3,426 cycles. Most of a run at the full round trip waits for tile
 -reads, which arrive at about 0.095 tiles a cycle against about 0.25 at 48
@@ -209,8 +205,8 @@ index 016fdbe..76ecbfa 100644
 +     - 28,748
 +     - 44,000
 +
-+The runs take 545,988 cycles in all at 0.909 ns, 565,666 at 0.833 ns and
-+584,240 with ``+long``. The windows below the picture at the end of ``edges``
++The runs take 554,442 cycles in all at 0.909 ns, 574,120 at 0.833 ns and
++592,694 with ``+long``. The windows below the picture at the end of ``edges``
 +(see Drain below the picture) add 9 windows and 3,426 cycles. Most of a run at
 +the full round trip waits for tile reads, which arrive at about 0.095 tiles a
 +cycle against about 0.25 at 48 cycles, so such a run's length follows its
@@ -225,9 +221,19 @@ index 016fdbe..76ecbfa 100644
 +or without ``+long``, against a limit of 20,000, and ``lite_reset`` alone takes
 +16,016 cycles against 25,000.
  
+ The table holds ``victim`` as sign-off runs it, behind ``capacity``. On its own
+-it takes 13 windows, 307 reads and 8,492 cycles, with or without ``+long``,
+-against a limit of 13,000, and ``capacity`` alone takes 35,078 cycles against
+-53,000. In the sign-off bench check the chained run took 5.2 s of
+-processor time, of which ``victim`` takes about 0.6 s.
++it takes 13 windows, 307 reads and 8,492 cycles at either period, with or
++without ``+long``, against a limit of 13,000, and ``capacity`` alone takes
++35,078 cycles against 53,000. In the sign-off bench check the chained run took
++6.4 s of processor time, of which ``victim`` takes about 0.6 s.
+ 
  Edge tile in lane 4
  -------------------
-@@ -708,6 +749,57 @@ within 2,000 cycles. Each must be dropped and counted as a stray beat in
+@@ -798,6 +835,57 @@ within 2,000 cycles. Each must be dropped and counted as a stray beat in
  ``STRAY_COUNT`` and ``STATUS``, not as an error, and every window must be
  right.
  
@@ -285,7 +291,7 @@ index 016fdbe..76ecbfa 100644
  Readings of the interface
  -------------------------
  
-@@ -720,10 +812,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
+@@ -810,10 +898,6 @@ Where the interface leaves the order free, the bench keeps out of the race:
    after the last swap of its camera has been seen;
  - ``STATUS`` and ``COMMIT`` are read back 8 cycles after the write that
    changed them;
@@ -503,7 +509,7 @@ index 29bafa3..fddc6fb 100644
          return data;
      endfunction
 diff --git a/tb/swf_tb.sv b/tb/swf_tb.sv
-index 3c8d1e7..ce0bbf0 100644
+index 9f959d0..829a976 100644
 --- a/tb/swf_tb.sv
 +++ b/tb/swf_tb.sv
 @@ -123,6 +123,7 @@ module swf_tb;
@@ -538,7 +544,7 @@ index 3c8d1e7..ce0bbf0 100644
          .arready_gaps          (arready_gaps),
          .rvalid_gaps           (rvalid_gaps),
          .protocol_errors       (dram_protocol_errors)
-@@ -425,6 +429,10 @@ module swf_tb;
+@@ -426,6 +430,10 @@ module swf_tb;
          logic [31:0] reserved;
          if (req_valid && req_ready && core_armed && core_live) begin
              window = model.accept(presented);
@@ -549,7 +555,7 @@ index 3c8d1e7..ce0bbf0 100644
              place_lines(window, presented.frame_start);
              expected.push_back(window);
              requests_accepted++;
-@@ -2713,6 +2721,172 @@ module swf_tb;
+@@ -2855,6 +2863,172 @@ module swf_tb;
          check_core_registers();
      endtask
  
@@ -722,163 +728,28 @@ index 3c8d1e7..ce0bbf0 100644
      // CYCLE LIMITS
      // A run ends with an error at its limit, half as long again as its longest passing
      // run, so that a design that keeps reading but never finishes is ended by the bench.
-@@ -2730,6 +2904,8 @@ module swf_tb;
-             "protocol":   return 91000;
-             "random":     return 26000;
+@@ -2874,6 +3048,8 @@ module swf_tb;
              "capacity":   return 53000;
+             "victim":     return 13000;
+             "capacity,victim": return 66000;
 +            "unset_slots": return 20000;
 +            "lite_reset,unset_slots": return 44000;
              default: begin
                  $display("BENCH ERROR: no cycle limit for run %s", name);
                  return 0;
-@@ -2738,18 +2914,88 @@ module swf_tb;
-     endfunction
- 
-     // RUN
-+    // Sign-off takes twelve runs at most, so one run can chain tests, each with
-+    // its own seed (+test=lite_reset,unset_slots +seed=8,13). A later test
-+    // starts from a core reset and the default settings.
-+    string seed_list;
-+
-+    function automatic string list_item(input string list, input int index);
-+        int start;
-+        int count;
-+        start = 0;
-+        count = 0;
-+        for (int i = 0; i <= list.len(); i++) begin
-+            if (i == list.len() || list.getc(i) == 8'h2C) begin
-+                if (count == index) begin
-+                    return list.substr(start, i - 1);
-+                end
-+                count++;
-+                start = i + 1;
-+            end
-+        end
-+        return "";
-+    endfunction
-+
-+    function automatic int list_number(input string list, input int index, input int fallback);
-+        string item;
-+        item = list_item(list, index);
-+        return (item == "") ? fallback : item.atoi();
-+    endfunction
-+
-+    function automatic void seed_random(input int value);
-+        random_state = 32'h2545_F491 ^ (32'(value) * 32'h9E37_79B9);
-+        if (random_state == 0) begin
-+            random_state = 32'h1;
-+        end
-+    endfunction
-+
-+    task automatic default_settings();
-+        win_ready_percent = 100;
-+        win_ready_hold_low = 1'b0;
-+        request_gap_percent = 0;
-+        lite_stall_percent = 25;
-+        write_order = -1;
-+        arready_gap_percent = 8'd0;
-+        rvalid_gap_percent = 8'd0;
-+        out_of_order = 1'b0;
-+        interleave = 1'b0;
-+        error_per_mille = 10'd0;
-+        rlast_error_per_mille = 10'd0;
-+        stray_per_mille = 10'd0;
-+        stray_request = 1'b0;
-+        stray_at_address = 1'b0;
+@@ -2933,6 +3109,7 @@ module swf_tb;
+         stray_per_mille = 10'd0;
+         stray_request = 1'b0;
+         stray_at_address = 1'b0;
 +        base_tile_response = RESP_OKAY;
-+        round_trip = round_trip_cycles();
-+    endtask
-+
-+    task automatic run_test(input string name);
-+        case (name)
-+            "workload":    test_workload();
-+            "cameras":     test_cameras();
-+            "dram":        test_dram();
-+            "stalls":      test_stalls();
-+            "swaps":       test_swaps();
-+            "registers":   test_registers();
-+            "core_reset":  test_core_reset();
-+            "lite_reset":  test_lite_reset();
-+            "edges":       test_edges();
-+            "protocol":    test_protocol();
-+            "random":      test_random();
-+            "capacity":    test_capacity();
+         round_trip = round_trip_cycles();
+     endtask
+ 
+@@ -2951,6 +3128,7 @@ module swf_tb;
+             "random":      test_random();
+             "capacity":    test_capacity();
+             "victim":      test_victim();
 +            "unset_slots": test_unset_slots();
-+            default:       fail($sformatf("unknown test %s", name));
-+        endcase
-+        wait_quiet();
-+    endtask
-+
-     initial begin
-         if (!$value$plusargs("test=%s", test_name)) begin
-             test_name = "workload";
-         end
--        if (!$value$plusargs("seed=%d", seed)) begin
--            seed = 1;
--        end
-+        void'($value$plusargs("seed=%s", seed_list));
-+        seed = list_number(seed_list, 0, 1);
-         long_run = $test$plusargs("long");
--        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
--        if (random_state == 0) begin
--            random_state = 32'h1;
--        end
-+        seed_random(seed);
- 
-         errors = 0;
-         cycle = 0;
-@@ -2771,22 +3017,8 @@ module swf_tb;
-         scan_en = 1'b0;
-         scan_mode = 1'b0;
-         scan_in = '0;
--        win_ready_percent = 100;
--        win_ready_hold_low = 1'b0;
--        request_gap_percent = 0;
--        lite_stall_percent = 25;
--        write_order = -1;
--        arready_gap_percent = 8'd0;
--        rvalid_gap_percent = 8'd0;
--        out_of_order = 1'b0;
--        interleave = 1'b0;
--        error_per_mille = 10'd0;
--        rlast_error_per_mille = 10'd0;
--        stray_per_mille = 10'd0;
--        stray_request = 1'b0;
--        stray_at_address = 1'b0;
-+        default_settings();
-         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
--        round_trip = round_trip_cycles();
-         core_sync1 = 1'b1;
-         core_sync2 = 1'b1;
-         core_sync3 = 1'b1;
-@@ -2844,22 +3076,14 @@ module swf_tb;
-         lite_rst_n = 1'b1;
-         repeat (4) @(posedge lite_clk);
- 
--        case (test_name)
--            "workload":    test_workload();
--            "cameras":     test_cameras();
--            "dram":        test_dram();
--            "stalls":      test_stalls();
--            "swaps":       test_swaps();
--            "registers":   test_registers();
--            "core_reset":  test_core_reset();
--            "lite_reset":  test_lite_reset();
--            "edges":       test_edges();
--            "protocol":    test_protocol();
--            "random":      test_random();
--            "capacity":    test_capacity();
--            default:       fail($sformatf("unknown test %s", test_name));
--        endcase
--        wait_quiet();
-+        run_test(list_item(test_name, 0));
-+        for (int index = 1; list_item(test_name, index) != ""; index++) begin
-+            core_reset_pulse(8);
-+            default_settings();
-+            seed = list_number(seed_list, index, seed);
-+            seed_random(seed);
-+            run_test(list_item(test_name, index));
-+        end
-         finish_run();
-     end
- 
+             default:       fail($sformatf("unknown test %s", name));
+         endcase
+         wait_quiet();

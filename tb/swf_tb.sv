@@ -179,6 +179,7 @@ module swf_tb;
     int          seed;
     int          win_ready_percent;    // chance that win_ready is high in a cycle
     bit          win_ready_hold_low;
+    bit          hold_after_window;    // hold win_ready low from the next last beat
     int          request_gap_percent;
     int          lite_stall_percent;   // chance that bready or rready is low in a cycle
     int          write_order;          // AW and W order of reg_write, -1 for a random one
@@ -451,6 +452,10 @@ module swf_tb;
 
     // WINDOW READY
     always @(posedge clk) begin
+        if (hold_after_window && win_valid && win_ready && win_last) begin
+            win_ready_hold_low = 1'b1;
+            hold_after_window = 1'b0;
+        end
         win_ready <= !win_ready_hold_low && chance(win_ready_percent);
     end
 
@@ -2409,6 +2414,143 @@ module swf_tb;
         wait_quiet();
     endtask
 
+    // TEST: VICTIM CHOICE
+    // Slot 0 windows of block column 40 at rows 12, 11 and 10 (A0, A1, A2)
+    // and slot 2 windows at (52, 20) and (52, 21) (B0, B1) are the full group
+    // of the capacity run, so every set holds exactly 8 lines. The new window
+    // (41, 10) of slot 0 misses in columns 176 to 179, whose sets are those of
+    // columns 160 to 163 and 168 to 171. The counted tiles are these columns of
+    // rows 40 to 57.
+    bit          victim_counting;
+    window_t     victim_window;
+    int unsigned victim_reads [2][4][18];  // [column group][bank column][row - 40]
+    longint      victim_first_miss;        // first read of the new window's tile (176, 40)
+
+    always @(posedge clk) begin
+        logic [39:0] address;
+        if (victim_counting && m_axi_arvalid && m_axi_arready) begin
+            if (victim_first_miss < 0 && m_axi_araddr == pixel_address(victim_window, 8 * 176, 8 * 40)) begin
+                victim_first_miss = cycle;
+            end
+            for (int group = 0; group < 2; group++) begin
+                for (int column = 0; column < 4; column++) begin
+                    for (int row = 0; row < 18; row++) begin
+                        address = pixel_address(victim_window, 8 * (160 + 8 * group + column), 8 * (40 + row));
+                        if (address >= m_axi_araddr && address < m_axi_araddr + 40'(16 * (int'(m_axi_arlen) + 1))) begin
+                            victim_reads[group][column][row]++;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // Reads of each counted tile over the whole run, or -1 where the rule
+    // leaves the victim free. Rows 54 to 57 are lines of A0 alone and rows 50
+    // to 53 lines last pinned by A1.
+    function automatic int victim_expected_reads(int group, int row);
+        if (group == 0) begin
+            return (row >= 45 && row <= 47) ? -1 : (row < 53) ? 1 : 2;
+        end
+        return (row < 50 || row == 53) ? 1 : (row == 50) ? -1 : 2;
+    endfunction
+
+    // win_ready goes high until the last beat of the head window, and low from
+    // the next cycle, so that exactly one window retires.
+    task automatic release_one_window();
+        hold_after_window = 1'b1;
+        win_ready_hold_low = 1'b0;
+        while (!win_ready_hold_low) begin
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic test_victim();
+        request_t request;
+        int       expected_reads;
+        int       kept;
+        int       counted;
+        longint   first_retired;
+
+        round_trip = 48;
+        write_slot(0, shift_slot(slot_base(0), -16, -40));
+        write_slot(2, shift_slot(slot_base(2), -16, -40));
+        commit(8'h05);
+        request = '{block_x: 8'd40, block_y: 8'd10, ref_index: 3'd0, frame_start: 1'b1};
+        victim_window = place(model.shadow[0], request, 0);
+        foreach (victim_reads[group, column, row]) begin
+            victim_reads[group][column][row] = 0;
+        end
+        victim_first_miss = -1;
+        victim_counting = 1'b1;
+
+        // A2 alone, retired and cleared long before the group
+        push_request(0, 40, 10, 1'b1);
+        wait_quiet();
+        wait_cycles(300);
+
+        // The walker takes A0 to the second repeat of B1 behind the low
+        // win_ready. The third and fourth repeats wait for records.
+        win_ready_hold_low = 1'b1;
+        push_request(0, 40, 12);
+        push_request(0, 40, 11);
+        push_request(0, 40, 10);
+        push_request(2, 52, 20, 1'b1);
+        for (int i = 0; i < 5; i++) begin
+            push_request(2, 52, 21);
+        end
+        wait_reads_settle();
+
+        // A0 and then A1 retire alone, and each clear writes the number of the
+        // repeat taken into the released record
+        release_one_window();
+        wait_cycles(300);
+        push_request(0, 41, 10);
+        wait_cycles(200);
+        release_one_window();
+        first_retired = cycle;
+        wait_reads_settle();
+
+        // The new window is walked from the release of A2's record, while
+        // A2's lines are scrubbed and long after A1's were.
+        win_ready_hold_low = 1'b0;
+        wait_quiet();
+        wait_cycles(300);
+        if (victim_first_miss < first_retired + 128) begin
+            fail($sformatf("bench setup: first read of the new window %0d cycles after the last beat of A1",
+                           victim_first_miss - first_retired));
+        end
+
+        // A1 and A0 again, each alone
+        push_request(0, 40, 11);
+        wait_quiet();
+        wait_cycles(300);
+        push_request(0, 40, 12);
+        wait_quiet();
+        victim_counting = 1'b0;
+
+        kept = 0;
+        counted = 0;
+        for (int group = 0; group < 2; group++) begin
+            for (int column = 0; column < 4; column++) begin
+                for (int row = 0; row < 18; row++) begin
+                    expected_reads = victim_expected_reads(group, 40 + row);
+                    if (expected_reads >= 0) begin
+                        counted++;
+                        kept += (row >= 10 && expected_reads == 1);
+                        if (victim_reads[group][column][row] != expected_reads) begin
+                            fail($sformatf("victim: tile (%0d, %0d) of slot 0 read %0d times, expected %0d",
+                                           160 + 8 * group + column, 40 + row, victim_reads[group][column][row],
+                                           expected_reads));
+                        end
+                    end
+                end
+            end
+        end
+        $display("victim: %0d tiles counted, %0d lines of A1 kept against lines of A0", counted, kept);
+        check_core_registers();
+    endtask
+
     // TEST: RANDOM TRAFFIC
     task automatic test_random();
         int camera;
@@ -2472,6 +2614,8 @@ module swf_tb;
             "protocol":   return 91000;
             "random":     return 26000;
             "capacity":   return 53000;
+            "victim":     return 13000;
+            "capacity,victim": return 66000;
             default: begin
                 $display("BENCH ERROR: no cycle limit for run %s", name);
                 return 0;
@@ -2480,18 +2624,88 @@ module swf_tb;
     endfunction
 
     // RUN
+    // Sign-off takes twelve runs at most, so one run can chain tests, each with
+    // its own seed (+test=capacity,victim +seed=12,14). A later test starts
+    // from a core reset and the default settings.
+    string seed_list;
+
+    function automatic string list_item(input string list, input int index);
+        int start;
+        int count;
+        start = 0;
+        count = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list.getc(i) == 8'h2C) begin
+                if (count == index) begin
+                    return list.substr(start, i - 1);
+                end
+                count++;
+                start = i + 1;
+            end
+        end
+        return "";
+    endfunction
+
+    function automatic int list_number(input string list, input int index, input int fallback);
+        string item;
+        item = list_item(list, index);
+        return (item == "") ? fallback : item.atoi();
+    endfunction
+
+    function automatic void seed_random(input int value);
+        random_state = 32'h2545_F491 ^ (32'(value) * 32'h9E37_79B9);
+        if (random_state == 0) begin
+            random_state = 32'h1;
+        end
+    endfunction
+
+    task automatic default_settings();
+        win_ready_percent = 100;
+        win_ready_hold_low = 1'b0;
+        hold_after_window = 1'b0;
+        request_gap_percent = 0;
+        lite_stall_percent = 25;
+        write_order = -1;
+        arready_gap_percent = 8'd0;
+        rvalid_gap_percent = 8'd0;
+        out_of_order = 1'b0;
+        interleave = 1'b0;
+        error_per_mille = 10'd0;
+        rlast_error_per_mille = 10'd0;
+        stray_per_mille = 10'd0;
+        stray_request = 1'b0;
+        stray_at_address = 1'b0;
+        round_trip = round_trip_cycles();
+    endtask
+
+    task automatic run_test(input string name);
+        case (name)
+            "workload":    test_workload();
+            "cameras":     test_cameras();
+            "dram":        test_dram();
+            "stalls":      test_stalls();
+            "swaps":       test_swaps();
+            "registers":   test_registers();
+            "core_reset":  test_core_reset();
+            "lite_reset":  test_lite_reset();
+            "edges":       test_edges();
+            "protocol":    test_protocol();
+            "random":      test_random();
+            "capacity":    test_capacity();
+            "victim":      test_victim();
+            default:       fail($sformatf("unknown test %s", name));
+        endcase
+        wait_quiet();
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        if (!$value$plusargs("seed=%d", seed)) begin
-            seed = 1;
-        end
+        void'($value$plusargs("seed=%s", seed_list));
+        seed = list_number(seed_list, 0, 1);
         long_run = $test$plusargs("long");
-        random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-        if (random_state == 0) begin
-            random_state = 32'h1;
-        end
+        seed_random(seed);
 
         errors = 0;
         cycle = 0;
@@ -2513,22 +2727,8 @@ module swf_tb;
         scan_en = 1'b0;
         scan_mode = 1'b0;
         scan_in = '0;
-        win_ready_percent = 100;
-        win_ready_hold_low = 1'b0;
-        request_gap_percent = 0;
-        lite_stall_percent = 25;
-        write_order = -1;
-        arready_gap_percent = 8'd0;
-        rvalid_gap_percent = 8'd0;
-        out_of_order = 1'b0;
-        interleave = 1'b0;
-        error_per_mille = 10'd0;
-        rlast_error_per_mille = 10'd0;
-        stray_per_mille = 10'd0;
-        stray_request = 1'b0;
-        stray_at_address = 1'b0;
+        default_settings();
         dram_seed = 32'(seed) * 32'h0001_0DCD + 32'd7;
-        round_trip = round_trip_cycles();
         core_sync1 = 1'b1;
         core_sync2 = 1'b1;
         core_sync3 = 1'b1;
@@ -2586,22 +2786,14 @@ module swf_tb;
         lite_rst_n = 1'b1;
         repeat (4) @(posedge lite_clk);
 
-        case (test_name)
-            "workload":    test_workload();
-            "cameras":     test_cameras();
-            "dram":        test_dram();
-            "stalls":      test_stalls();
-            "swaps":       test_swaps();
-            "registers":   test_registers();
-            "core_reset":  test_core_reset();
-            "lite_reset":  test_lite_reset();
-            "edges":       test_edges();
-            "protocol":    test_protocol();
-            "random":      test_random();
-            "capacity":    test_capacity();
-            default:       fail($sformatf("unknown test %s", test_name));
-        endcase
-        wait_quiet();
+        run_test(list_item(test_name, 0));
+        for (int index = 1; list_item(test_name, index) != ""; index++) begin
+            core_reset_pulse(8);
+            default_settings();
+            seed = list_number(seed_list, index, seed);
+            seed_random(seed);
+            run_test(list_item(test_name, index));
+        end
         finish_run();
     end
 
