@@ -477,5 +477,10 @@ break them. Results are those of the runs named in ``runs/fixes.rst``.
        501.3 cycles a window and passed the four-camera run; reversing the
        order (736) and a hint held at 0 (639) failed it.
      - minor
-     - None in this change; listed under the open items of the README.
-     - not covered
+     - The bench's ``victim`` run counts the reads of 128 tiles around a
+       window whose misses meet lines cleared at earlier visits with newer
+       numbers and lines cleared at the latest visit with older pins.
+     - ``capacity,victim``; fails on copies of the RTL with that mutant, the
+       hint held at 0, the order reversed, the hint's compare of ways 4 and 5
+       against 6 and 7 stuck, and release 1.3's round-robin choice; passes at
+       the three levels

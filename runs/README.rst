@@ -172,16 +172,16 @@ decided something is named in the last column.
      - not recorded
      - Function fixes
    * - Layout 9
-     - GDS; project's own checks passed; sign-off stopped with the session
-     - not judged
+     - GDS, full sign-off, SIGNOFF PASS
+     - +36.7
      - 0
-     - not judged
+     - +4.1
      - 0
-     - 0 (router)
-     - not recorded
+     - 0
+     - 11,425
      - Function fixes
    * - Change run 10 (on layout 9)
-     - GDS; sign-off without the function checks, every layout check passed; bench check passed
+     - GDS, full sign-off; failed only its fault check on a stale source stamp, then SIGNOFF PASS after the flow fix
      - +36.4
      - 0
      - +4.1
@@ -190,7 +190,7 @@ decided something is named in the last column.
      - 11,682
      - Function fixes
    * - Metal run 4 (on change run 10)
-     - GDS; sign-off without the function checks, every layout check passed; bench check passed
+     - GDS, full sign-off, SIGNOFF PASS
      - +36.4
      - 0
      - +4.1
@@ -246,8 +246,9 @@ Records
        at 833 ps, its synthesis and outline at 833 ps, and its four-camera run
    * - ``fixes.rst``
      - the four function fixes after release 1.3: faults, causes, the victim
-       hint's cost, layouts 7 to 9 with change run 10 and metal run 4, and
-       their sign-off
+       hint's cost, layouts 7 to 9 with change run 10 and metal run 4, their
+       sign-off, and the bench's victim run; ``fixes_excerpts.txt`` holds the
+       report lines
    * - ``signoff.csv``
      - the figures of the last full sign-off run, written by ``signoff run
        --record``
@@ -275,3 +276,8 @@ The CI run on the landing of commit 0bd9f06, which holds release 1.3's
 records, passed in 1,281 s (21 min 21 s), also above the aim.
 A run of ``.ci/run`` with an empty ``HOME`` in a clean clone of commit
 99ec820, alone on this machine, passed in 1,206 s (20 min 6 s).
+
+The CI run on the landing of commit e456d11, the first with the function
+fixes, passed in 2,394 s (39 min 54 s), about twice the aim. Its ``cameras``
+run carries three kinds of traffic where it had one, and the mutant and
+coverage checks run it again.

@@ -79,13 +79,13 @@ Layouts
        ``$``, mended in ``flow/metal_patch.py``
    * - Layout 9
      - the fixes as committed (commit 07828d2)
-     - ``make checks`` passed (shift through 16 chains, four-state, targets: SLVT 5.3%); ``make check-floorplan`` 56.45%; not judged by sign-off
+     - ``make checks`` passed (shift through 16 chains, four-state, targets: SLVT 5.3%); ``make check-floorplan`` 56.45%; full sign-off ``SIGNOFF PASS`` (setup +36.7 ps SS, hold +4.1 ps FF, IR 1.64%)
    * - Change run 10 (on layout 9)
      - patched
-     - 2,263 cells added, 10 moved, 4,969 nets rerouted; sign-off's layout checks passed (setup +36.4 ps SS, hold +4.1 ps FF, IR 1.64%); bench check passed
+     - 2,263 cells added, 10 moved, 4,969 nets rerouted; ``make eco-checks`` passed; full sign-off failed its fault check only, then ``SIGNOFF PASS`` (setup +36.4 ps SS, hold +4.1 ps FF, IR 1.64%)
    * - Metal run 4 (on change run 10)
      - patched twice
-     - 9 spares, 29 nets rerouted; sign-off's layout checks passed (setup +36.4 ps SS, hold +4.1 ps FF); views rebuilt, their checks passed
+     - 9 spares, 29 nets rerouted; ``make metal-checks`` passed; full sign-off ``SIGNOFF PASS`` (setup +36.4 ps SS, hold +4.1 ps FF); views rebuilt, their checks passed
 
 Four-camera figure
 ------------------
@@ -127,15 +127,154 @@ Sign-off's bench check (``--only lock,design,bench``) passed on ``swf``
 motion stays under 561 on release 1.3's RTL (559.18 and 559.02), so only the
 equal-motion kind fails there.
 
+Sign-off
+--------
+
+The three levels then went through full sign-off runs, two at a time and
+with ``--record``, on the layouts above. ``runs/fixes_excerpts.txt`` holds
+their verdict lines and selected items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Verdict
+     - Setup SS, ps
+     - Hold FF, ps
+     - IR VDD
+     - Mutants
+   * - ``swf``
+     - e456d11
+     - ``SIGNOFF PASS``, 29 checks
+     - +36.7
+     - +4.1
+     - 1.64%
+     - 29 of 30, 20 of 20
+   * - ``swf_eco``, first run
+     - e456d11
+     - ``SIGNOFF FAIL`` on ``faults`` (2 of 3)
+     - +36.4
+     - +4.1
+     - 1.64%
+     - 29 of 30, 20 of 20
+   * - ``swf_eco``
+     - ea95c0b
+     - ``SIGNOFF PASS``, 31 checks
+     - +36.4
+     - +4.1
+     - 1.64%
+     - 29 of 30, 20 of 20
+   * - ``swf_metal``
+     - ea95c0b
+     - ``SIGNOFF PASS``, 31 checks
+     - +36.4
+     - +4.1
+     - 1.64%
+     - 29 of 30, 20 of 20
+
+The first run of ``swf_eco`` failed one fault::
+
+    FAIL  faults       2 of 3 items passed, 121 s
+            fail write_response_without_reset: the command exited with 0 and did not print 's_axil_bvalid unknown'
+
+The fault edits the change's patched ``swf_regs.v`` in a copy of the
+project and runs the four-state check. In the copy, ``find`` listed ``rtl/``
+and ``tb/`` in another order, so the stamp of the change's inputs differed,
+the sources were patched again and the edit was lost. The check then passed
+on the unfaulted RTL. The stamp's inputs are now sorted, and the stamp of the
+patched files is written at every patch, so that it stays newer than the
+inputs' stamp (commit ea95c0b). Sign-off's fault check then passed 3 of 3 on
+``swf_eco`` and 4 of 4 on ``swf_metal``, and both full runs passed.
+
+In every level's mutant check one mutant survived, the same one::
+
+    22,all,survived,,"rtl/swf_pred.v:68: 'first[10] & (~second[10] | (first[9:3] <= second[9:3]))' stuck at 0, in the logic of u_pred.quad1"
+
+It makes the hint's compare of ways 4 and 5 against ways 6 and 7 always take
+ways 6 and 7. The four-camera run does not see it, as it did not see the
+variant of DR-41.
+
+Victim run
+----------
+
+The bench gained the run ``victim``, chained after ``capacity`` in the
+twelfth run (commit 63fe888, ``tb/README.rst``, Victim choice). It walks the
+capacity group behind a low ``win_ready``, retires two of its windows one at
+a time, so that their clears write newer numbers than their pins, and then
+sends a window whose misses meet those lines and the lines that the scrubber
+is just clearing. It counts every read of 128 named tiles. We ran its case
+alone on copies of the base RTL with one change each in ``swf_pred.v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Tiles read a wrong number of times
+     - First message
+   * - as committed
+     - 0, ``BENCH PASS``
+     -
+   * - hint held at way 0
+     - 48
+     - ``victim: tile (160, 44) of slot 0 read 2 times, expected 1``
+   * - order reversed
+     - 48
+     - ``victim: tile (160, 44) of slot 0 read 2 times, expected 1``
+   * - earlier and latest clears on one scale (DR-41)
+     - 4
+     - ``victim: tile (168, 43) of slot 0 read 2 times, expected 1``
+   * - the surviving mutant
+     - 28
+     - ``victim: tile (160, 51) of slot 0 read 2 times, expected 1``
+   * - release 1.3's round-robin choice
+     - 44
+     - ``victim: tile (160, 44) of slot 0 read 2 times, expected 1``
+
+Sign-off's function checks (lock, design, bench, gate-level simulation,
+coverage and mutants, with ``--record``) then ran on all three levels at
+commit 63fe888, on the layouts of the full runs. All passed, and the recorded
+figures did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Gate-level
+     - Lines
+     - Branches
+     - Mutants
+   * - ``swf``
+     - 16 of 16
+     - 24 of 24
+     - 100%
+     - 98.4%
+     - 30 of 30, 20 of 20
+   * - ``swf_eco``
+     - 16 of 16
+     - 24 of 24
+     - 100%
+     - 99.8%
+     - 30 of 30, 20 of 20
+   * - ``swf_metal``
+     - 16 of 16
+     - 24 of 24
+     - 100%
+     - 100%
+     - 30 of 30, 20 of 20
+
+The mutant that survived the full runs is now caught at every level by the
+run ``test=capacity,victim,seed=12,14``. The twelve runs took 67 s (``swf``),
+61 s (``swf_eco``) and 70 s (``swf_metal``) in all.
+
 What was not run or not checked
 -------------------------------
 
-- No full sign-off run finished at this commit: the runs of ``swf`` and
-  ``swf_metal`` were stopped with the session, and one earlier pair ran out
-  of memory beside other runs. None of the levels is signed off here.
-- Layout 9 was not judged by sign-off's layout checks.
-- Coverage, mutants and gate-level simulation did not run on the mended RTL.
-- ``make eco-checks`` and ``make metal-checks`` did not finish.
+- The full sign-off runs ran before the victim run was added. At commit
+  63fe888 only sign-off's function checks ran again. The layouts, and every
+  other input of the layout checks, are those of the full runs.
+- The variants of the victim run ran on the base RTL only.
 - ``make bench-times`` and the speed grade study were not repeated.
 - The second commit case of ``core_reset`` places its B response at the
   first edge after ``rst_n`` rises, not at the second, where the core is
